@@ -53,6 +53,7 @@ route_fix = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_fix.tcl \
 	FIX_SPEF_DIR=$(FLOW_ROOT)/build/signoff/$(1)/parasitics \
 	FIX_SPEF_WC=SS.spef \
 	FIX_SPEF_BC=FF.spef \
+	FIX_ROUTE_LAYERS=$(FLOW_ROOT)/flow/scripts/route_layers.tcl \
 	FIX_HOLD_MARGIN=6 \
 	FIX_SETUP_MARGIN=5
 

@@ -121,7 +121,7 @@ top_orfs_backend = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HOLD_SLACK_MARGIN=10 \
 	DONT_USE_CELLS='$(TOP_DONT_USE_BACKEND)'
 
-.PHONY: top-cts top-grt top-route top-final top-route-report top-gds
+.PHONY: top-cts top-grt top-route top-final top-fix top-route-report top-gds
 
 # Views, then every stage in order
 top-gds: top-abstracts top-place
@@ -142,6 +142,21 @@ top-route:
 
 top-final:
 	$(top_orfs_backend) do-finish do-gds
+	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
+	  RUN_LOG_NAME_STEM=route_report
+
+# Repair on the routed database, with the flow's own extraction of it,
+# then the final report, the GDS and the route report again. The hold
+# margin is the partitions' own.
+top-fix:
+	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
+	  RUN_LOG_NAME_STEM=route_fix \
+	  FIX_SPEF_DIR= \
+	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
+	  FIX_HOLD_MARGIN=6 \
+	  FIX_SETUP_MARGIN=5
+	$(top_orfs_backend) do-6_report do-gds
 	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
 	  RUN_LOG_NAME_STEM=route_report
 

@@ -324,9 +324,11 @@ module pec_top (
   // ---------------------------------------------------------------------------
   // Partitions
   // ---------------------------------------------------------------------------
-  // Partition chains are tied off here and stitched with the top's own
-  // chains in the flow. The west halo of lane 0 and the east halo of lane 3
-  // face the field edges and have no receiver.
+  // Chain i runs from scan_in[i] through lanes 0 to 3 and the history, so
+  // every partition's scan input is driven here as in the layout. The
+  // top's own flip-flops join each chain between the history and
+  // scan_out[i] in the flow. The west halo of lane 0 and the east halo of
+  // lane 3 face the field edges and have no receiver.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] lane_scan_out;
   logic [7:0]  history_scan_out;
@@ -340,7 +342,7 @@ module pec_top (
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (scan_in[7:0]),
     .scan_out         (lane_scan_out[7:0]),
     .cfg_lane         (2'd0),
     .cfg_valid        (lane_cfg_valid[0]),
@@ -374,7 +376,7 @@ module pec_top (
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[7:0]),
     .scan_out         (lane_scan_out[15:8]),
     .cfg_lane         (2'd1),
     .cfg_valid        (lane_cfg_valid[1]),
@@ -408,7 +410,7 @@ module pec_top (
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[15:8]),
     .scan_out         (lane_scan_out[23:16]),
     .cfg_lane         (2'd2),
     .cfg_valid        (lane_cfg_valid[2]),
@@ -442,7 +444,7 @@ module pec_top (
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[23:16]),
     .scan_out         (lane_scan_out[31:24]),
     .cfg_lane         (2'd3),
     .cfg_valid        (lane_cfg_valid[3]),
@@ -476,7 +478,7 @@ module pec_top (
     .clk              (clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (8'd0),
+    .scan_in          (lane_scan_out[31:24]),
     .scan_out         (history_scan_out),
     .cfg_valid        (history_cfg_valid),
     .cfg_addr         (history_cfg_addr),
@@ -499,6 +501,8 @@ module pec_top (
   // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
-  assign scan_out = 10'd0;
+  // The two hclk chains hold only the top's own flip-flops, which the flow
+  // inserts
+  assign scan_out = {2'b00, history_scan_out};
 
 endmodule

@@ -79,7 +79,12 @@ export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1.08
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 to M7, above the south strip's busy M2 to M4. On
+# M4 and up, global route detoured the output FIFO's clock nets in the
+# strip (one of 75 um took 480 um of guides and 308 ps of wire), and the
+# clock reached lane 3's FIFO groups 330 ps after the other lanes'
+# (runs/014)
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # =============================================================================
@@ -138,11 +143,19 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # Routing
 # =============================================================================
 
-# The repair after global route ran for over 40 minutes on hold misses at
-# the lanes' inputs (worst -238 ps at u_lane3/halo_w_in_valid) and had cut
-# their total only from -116 to -103 ns, so it is left out, and what is
-# missed is read after detailed route (runs/013)
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs after global route. With the clock on M4 that repair
+# ran for over 40 minutes on hold misses and was left out. With the clock
+# above the strip, global route left setup at -60.6 ps, on a stream bus
+# net to lane 3 that one INVx4 drives over 104 fF, and hold at -53.0 ps
+# (runs/014), which this repair is for.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Capacity kept back by layer, read by route_layers.tcl. M2 and M3 carry
+# the cells' pin access in the south strip, so global route is pushed up,
+# as in the partitions. Above them the top keeps back little: with 0.25 on
+# M4 and 0.20 above, the extra rounds that cleared the overflow detoured
+# the strip's nets to 551 mm of wire, against 494 mm with these (runs/014).
+export TOP_GRT_ADJUSTMENT ?= M2 0.50 M3 0.40 M4 0.10 M5 0.10 M6 0.05 M7 0.05
 
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl

@@ -6,17 +6,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # The routed database, and the parasitics that sign-off extracted from it,
 # one file a corner. The result replaces the filled database, and the
-# flow's final report then writes 6_final again.
+# flow's final report then writes 6_final again. Where FIX_SPEF_DIR is
+# empty, the flow's own extraction of the routed wires stands in, for every
+# corner: the top's names hold the hierarchy divider, and sign-off's
+# parasitics of the top left about 2,000 nets unannotated when read here.
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
-set final_time [file mtime $::env(RESULTS_DIR)/6_final.odb]
-foreach corner $::env(CORNERS) {
-  set spef $::env(FIX_SPEF_DIR)/$::env(FIX_SPEF_$corner)
-  if { ![file exists $spef] || [file mtime $spef] < $final_time } {
-    error "no sign-off parasitics of the final database for corner $corner: $spef"
+if { ![info exists ::env(FIX_SPEF_DIR)] || $::env(FIX_SPEF_DIR) == "" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_fix_start.spef
+  read_spef $::env(RESULTS_DIR)/6_fix_start.spef
+} else {
+  set final_time [file mtime $::env(RESULTS_DIR)/6_final.odb]
+  foreach corner $::env(CORNERS) {
+    set spef $::env(FIX_SPEF_DIR)/$::env(FIX_SPEF_$corner)
+    if { ![file exists $spef] || [file mtime $spef] < $final_time } {
+      error "no sign-off parasitics of the final database for corner $corner: $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
 
 report_worst_slack -max -digits 1
@@ -34,7 +44,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
 }
 
-source [file join [file dirname [info script]] route_layers.tcl]
+source $::env(FIX_ROUTE_LAYERS)
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
