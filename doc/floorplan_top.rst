@@ -179,7 +179,7 @@ M9     vertical    supply only, the top's supply pins
 =====  ==========  ==============================================================
 
 The top routes signals on M2 to M7 (``MIN_ROUTING_LAYER`` and
-``MAX_ROUTING_LAYER``), with clocks from M4. Each partition's abstract blocks
+``MAX_ROUTING_LAYER``), with clocks from M5. Each partition's abstract blocks
 M1 to M5 over its whole outline and M6 between its two bands, each a sixth of
 its height along its north and south edges. The top's pixel buses can
 therefore run over the lanes' south bands and its history buses over their
@@ -419,8 +419,10 @@ fabric side of the crossings, and gets the flow's tree as it stands.
 gates and 487 free-running, and the ``clk`` pins of the four lanes and the
 history, whose own trees start at that pin. The tree is built from
 ``BUFx12``, ``BUFx8`` and ``BUFx4`` in LVT, with clock wires estimated on M4
-(20 ohm/um) instead of the platform's single value of 51 ohm/um, because
-global route puts two thirds of the top's clock wiring on M4.
+instead of the platform's single value of 51 ohm/um. The clock nets route
+on M5 to M7, and with this model the mean arrival at the top's registers
+after the tree (512.5 ps at SS) was within 5 ps of the figure with global
+routes (516.8 ps, run 014 trial C).
 
 The tree builder clusters clock gates into groups of at most eight within
 50 um (``CTS_ARGS``). Its default groups gates up to 265 um apart, which left
@@ -460,14 +462,15 @@ own tree takes about 250 ps. Before the taps are chosen the top's tree
 therefore gets ``BUFx4`` stages between the port and its root, until even
 the farthest partition can be reached from the port in time.
 
-The branches are balanced with parasitics estimated from placement. With
-the global routes the top's tree reads about 90 ps slower and the branches
-10 to 20 ps slower, so the partitions come out early, and the hold repair
-after global route pays for it at their ports.
+The branches are balanced with parasitics estimated from placement.
 ``flow/pec_top/grt_balance.tcl`` reports the arrival after global route.
-Delay stages added at that point stopped the repair that must follow them
-(EST-0104, inconsistent parasitics state), so the branches are not yet
-balanced again after global route.
+With the clock on M4 to M7 (run 013) the top's tree read about 90 ps
+slower there and the branches 10 to 20 ps slower, so the partitions came
+out 85 to 110 ps early. With the clock on M5 to M7 they lay within -15.5
+and +13.0 ps of the top's mean register arrival after global route and
+its repair (run 014). Delay stages added at that point stopped the repair
+that must follow them (EST-0104, inconsistent parasitics state), so the
+branches are not balanced again after global route.
 
 8.2 Scan order after the tree
 -----------------------------
@@ -515,20 +518,25 @@ views. From the tree on, the HB delay cells may be used for hold.
 8.4 Routing
 -----------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
+Signals route on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only the
 supply mesh. The capacity kept back by global route on each layer is given
-in the table below. M2 and M3 carry the pin access of the south strip, so
-global route is pushed up as in the partitions.
+in the table below (``TOP_GRT_ADJUSTMENT``). M2 and M3 carry the pin access
+of the south strip, so global route is pushed up as in the partitions.
+Above M3 little is kept back: with 25% on M4 and 20% above, the extra
+rounds that cleared the strip's overflow detoured its nets, the clock nets
+among them, to 551 mm of wire in all, and the clock reached lane 3's FIFO
+groups 330 ps after the other lanes'. With the values below and the clock
+above M4, global route used 494 mm (run 014).
 
 =====  ==========
 Layer  Kept back
 =====  ==========
 M2     50%
 M3     40%
-M4     25%
-M5     20%
-M6     20%
-M7     20%
+M4     10%
+M5     10%
+M6     5%
+M7     5%
 =====  ==========
 
 The abstracts leave a partition free only on M7 and in its two M6 bands,

@@ -2,9 +2,11 @@
 # cts_setup.tcl : top clock wire model and partition clock pins
 # -----------------------------------------------------------------------------
 
-# The platform models every clock wire at 51 ohm/um. Global route put two
-# thirds of the top's clock wiring on M4, which has 20, so the tree is
-# sized for that layer instead.
+# The platform models every clock wire at 51 ohm/um. The tree is sized
+# with M4's resistance and capacitance instead. The clock nets route on M5
+# to M7, and with this model the top's registers read a mean arrival of
+# 512.5 ps after the tree and 516.8 ps with the global routes of trial C
+# (runs/014).
 set_wire_rc -clock -layer M4
 
 # =============================================================================
