@@ -66,8 +66,8 @@ signoff-top:
 
 # Every level from a clean checkout to GDS, then the command and the own
 # checks. The partitions come first, because the top reads their views, and
-# each gets its repair on the routed database with the parasitics of its
-# first sign-off run.
+# each level gets its repair on the routed database with the parasitics of
+# its first sign-off run.
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) history-gds
@@ -75,6 +75,8 @@ signoff:
 	$(MAKE) lane-fix
 	$(MAKE) history-fix
 	$(MAKE) top-gds
+	-$(MAKE) signoff-top
+	$(MAKE) top-fix
 	$(MAKE) -k signoff-lane signoff-history signoff-top checks
 
 # The own checks run whole, and the target fails if any of them failed

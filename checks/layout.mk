@@ -9,12 +9,13 @@ check_openroad = mkdir -p $(CHECKS_OUT)/$(1) && \
 	openroad -no_init -no_splash -exit -threads 1 \
 	  -log $(CHECKS_OUT)/$(1)/$(1).log $(CHECKS_ROOT)/checks/$(1).tcl
 
-.PHONY: check-layout check-utilization check-slvt check-channels check-m6 check-ir-sum
+.PHONY: check-layout check-utilization check-slvt check-channels check-m6 check-ir-sum check-ir-top-cells
 
 # Every check runs, and the target fails if any of them did
 check-layout:
 	$(MAKE) -k -f $(CHECKS_ROOT)/checks/layout.mk \
-	  check-utilization check-slvt check-channels check-m6 check-ir-sum
+	  check-utilization check-slvt check-channels check-m6 check-ir-sum \
+	  check-ir-top-cells
 
 check-utilization:
 	$(call check_openroad,utilization)
@@ -34,3 +35,10 @@ check-ir-sum:
 	mkdir -p $(CHECKS_OUT)/ir_sum
 	tclsh $(CHECKS_ROOT)/checks/ir_sum.tcl > $(CHECKS_OUT)/ir_sum/ir_sum.log 2>&1; \
 	  status=$$?; cat $(CHECKS_OUT)/ir_sum/ir_sum.log; exit $$status
+
+# Stands in for sign-off's ir check at the top, which draws each
+# partition's current at one node at its centre
+check-ir-top-cells:
+	mkdir -p $(CHECKS_OUT)/ir_top_cells
+	tclsh $(CHECKS_ROOT)/checks/ir_top_cells.tcl > $(CHECKS_OUT)/ir_top_cells/ir_top_cells.log 2>&1; \
+	  status=$$?; cat $(CHECKS_OUT)/ir_top_cells/ir_top_cells.log; exit $$status

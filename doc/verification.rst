@@ -510,6 +510,16 @@ signoff`` runs them after the command. They are listed in the table below.
        sign-off report. The top's drop plus the larger partition drop is
        compared with the bound, because the drops add.
      - 21 mV (3% of 0.7 V)
+   * - ``check-ir-top-cells``
+     - Stands in for the top's sign-off ir check, which draws each
+       partition's whole current at one node at the partition's centre.
+       Reads the voltage of every instance terminal in the top's sign-off
+       ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, leaves out the
+       five partitions' nodes, and compares the worst drop on the rest. It
+       fails when a partition has no node or a line does not parse. The
+       drop at the partitions' supply pins is not judged. With one own
+       terminal set to 0.660 V it read 5.71% and failed.
+     - 2% of 0.7 V
 
 The heating-loop figure is 13 cycles from the corrected group and 12 from
 its dose, where the loop table of the specification (section 4.6) counts

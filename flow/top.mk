@@ -145,14 +145,17 @@ top-final:
 	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
 	  RUN_LOG_NAME_STEM=route_report
 
-# Repair on the routed database, with the flow's own extraction of it,
-# then the final report, the GDS and the route report again. The hold
+# Repair on the routed database with the parasitics of its first sign-off
+# run, then the final report, the GDS and the route report again. The hold
 # margin is the partitions' own.
 top-fix:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
 	  RUN_LOG_NAME_STEM=route_fix \
-	  FIX_SPEF_DIR= \
+	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
+	  FIX_SPEF_WC=SS.spef \
+	  FIX_SPEF_BC=FF.spef \
+	  FIX_SPEF_NAMES=1 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_HOLD_MARGIN=6 \
 	  FIX_SETUP_MARGIN=5

@@ -6,27 +6,35 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # The routed database, and the parasitics that sign-off extracted from it,
 # one file a corner. The result replaces the filled database, and the
-# flow's final report then writes 6_final again. Where FIX_SPEF_DIR is
-# empty, the flow's own extraction of the routed wires stands in, for every
-# corner: the top's names hold the hierarchy divider, and sign-off's
-# parasitics of the top left about 2,000 nets unannotated when read here.
+# flow's final report then writes 6_final again.
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
-if { ![info exists ::env(FIX_SPEF_DIR)] || $::env(FIX_SPEF_DIR) == "" } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_fix_start.spef
-  read_spef $::env(RESULTS_DIR)/6_fix_start.spef
-} else {
-  set final_time [file mtime $::env(RESULTS_DIR)/6_final.odb]
-  foreach corner $::env(CORNERS) {
-    set spef $::env(FIX_SPEF_DIR)/$::env(FIX_SPEF_$corner)
-    if { ![file exists $spef] || [file mtime $spef] < $final_time } {
-      error "no sign-off parasitics of the final database for corner $corner: $spef"
-    }
-    read_spef -corner $corner $spef
+# At the top, names that the tools made at the top scope from hierarchical
+# ones (clknet_0_u_stream_out/_10348_) are escaped first: read as they
+# stand, at least a thousand of the top's nets stayed without parasitics
+# (runs/014).
+set block [ord::get_db_block]
+set modules {}
+foreach module_instance [$block getModInsts] {
+  if { [[$module_instance getParent] getName] == [[$block getTopModule] getName] } {
+    lappend modules [$module_instance getName]
   }
+}
+
+set final_time [file mtime $::env(RESULTS_DIR)/6_final.odb]
+foreach corner $::env(CORNERS) {
+  set spef $::env(FIX_SPEF_DIR)/$::env(FIX_SPEF_$corner)
+  if { ![file exists $spef] || [file mtime $spef] < $final_time } {
+    error "no sign-off parasitics of the final database for corner $corner: $spef"
+  }
+  if { [info exists ::env(FIX_SPEF_NAMES)] && $::env(FIX_SPEF_NAMES) } {
+    set named $::env(RESULTS_DIR)/fix_$corner.spef
+    exec python3 [file join [file dirname [info script]] spef_names.py] \
+      $spef $named {*}$modules >@ stdout
+    set spef $named
+  }
+  read_spef -corner $corner $spef
 }
 
 report_worst_slack -max -digits 1
