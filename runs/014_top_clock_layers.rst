@@ -79,3 +79,47 @@ history's ``scan_out`` in the RTL; the flow puts the top's own flops
 between the two, and the ports stay listed as inserted. The stitching
 script is unchanged, and its report gives 959 or 960 own flops on chains
 0 to 7 and 242 on chains 8 and 9.
+
+4. Top run
+==========
+
+The top was run again from synthesis with these changes (``make
+top-place``, ``top-cts``, ``top-grt``, ``top-route``, ``top-final``; the
+partitions and their views are those of run 012). Each stage's time is the
+flow's own log at the thread count given.
+
+=======================  ==============================================================
+Stage                    Result
+=======================  ==============================================================
+Global placement         2 min 43 s
+Tree and its repair      6 min; mean register arrival 519.7 ps at SS with placement
+                         parasitics, partitions within -0.8 and +17.1 ps of it;
+                         setup +10.0 ps, hold +9.9 ps
+Global route and repair  16 min 12 s (8 threads); no overflow after 18 extra rounds,
+                         494,893 um of wire; 218 buffers for 133 slew misses, 6
+                         resized cells for setup (-428.0 to +11.7 ps), 476 hold
+                         buffers (to +10.1 ps); partitions within -15.5 and +13.0 ps
+                         of the top's mean arrival of 521.8 ps
+Detailed route           29 min 2 s (9 threads); 10,758 markers after the first
+                         pass, then 1,497, 1,032, 6, 1, 1 and 0
+Final report, GDS        9 min 40 s; the partitions' GDS merged in
+=======================  ==============================================================
+
+The flow's own final report read 6_final.spef and left at least a thousand
+of the top's nets without parasitics (names with an unescaped divider, see
+section 6), so its figures (setup +9.7 ps, hold -27.4 ps) were not taken.
+
+.. image:: pictures/pec_top_014.png
+
+5. Sign-off and repair on the routed database
+=============================================
+
+``make signoff-top`` ran every check on the routed top (first run below).
+The repair stage ``make top-fix`` then read that run's parasitics at SS
+and FF, with the names escaped, and reported the same worst slack as
+sign-off (+9.7 ps setup and -2.3 ps hold at SS). It inserted 243 buffers
+and resized 34 cells for 180 nets with slew misses, and inserted 187 hold
+buffers (hold +6.1 ps); it found no setup miss. Its detailed route of the
+464 new or resized cells ended with no marker, and the run took 34
+minutes on 6 threads. Every check then ran again on the repaired database
+(second run below).
