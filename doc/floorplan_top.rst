@@ -621,8 +621,12 @@ marker (run 013).
 
 The port paths into clock-gate enables that run 011 reported are gone:
 ``pix_in_valid`` and ``pix_out_ready`` now reach handshake registers alone
-(doc/constraints.rst section 4). The routed top misses setup by 736 ps and
-hold by 301 ps at SS (run 013). The tree of the FIFO's 128 gated groups
-delivers the clock up to 880 ps after the port, 485 ps after the earliest
-register, and the repair after global route was left out because it did
-not converge on those misses.
+(doc/constraints.rst section 4). The routed top of run 013 missed setup by
+736 ps and hold by 301 ps at SS. Global route had detoured the strip's
+nets, clock nets among them, while it cleared the overflow, and the clock
+reached lane 3's FIFO groups 330 ps after the other lanes'. With the
+clock on M5 to M7 and less capacity kept back above M3 (section 8.4), and
+the repair after global route back in, the routed top of run 014 met
+setup at sign-off and missed hold by 27.4 ps at FF on 22 endpoints before
+the repair on the routed database. The figures after that repair are
+those of runs/014 and ``signoff/pending``.

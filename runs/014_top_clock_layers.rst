@@ -123,3 +123,88 @@ buffers (hold +6.1 ps); it found no setup miss. Its detailed route of the
 464 new or resized cells ended with no marker, and the run took 34
 minutes on 6 threads. Every check then ran again on the repaired database
 (second run below).
+
+The verdicts of both runs are given in the table below. Checks that pass
+in both are lock, size, design, structure, bench, crossings, coverage,
+equiv, placement, grid, gatesim, power, parasitics, corners, macros,
+exceptions, constrained, sdc, routing, rtl, mutants, lvs and goals;
+antenna, rebuilt, frozen and faults do not apply.
+
+================  =================================================  =================================================
+Check             First run (routed top)                             Second run (after ``top-fix``)
+================  =================================================  =================================================
+slack             setup met (+9.7 ps at SS); hold -2.3 ps at SS on   see below
+                  1 endpoint, -27.4 ps at FF on 22 endpoints
+                  (-127.4 ps in all), ``u_history/hist_level_valid
+                  [0]`` to ``u_hist_bus/lane_level_valid[0]``
+electrical        slew over 320 ps on 1,279 pins at SS (worst        see below
+                  558.2 ps at the scan enable of
+                  ``u_hist_bus/history_dose_tile[27]``), load over
+                  the limit on 1 pin (100.2 fF of 92.16 fF at
+                  ``u_stream_in/_3217_/Y``)
+clocks            port-register skew 64.3 ps at SS and 51.4 ps at    see below
+                  TT against 47.05 ps (latest ``u_stream_out/
+                  port_slot``); clock-pin slew 112.0 ps at TT on 39
+                  output FIFO flops against 60 ps
+ir                6.69% on VDD and 6.77% on VSS at the centre node   see below
+                  of lane 2 and lane 1 against 2%
+drc               no marker outside the 17 rules that stock blocks   see below
+                  break too (154,715 markers there, not judged), on
+                  274 of the die's 1,368 windows that the deck drew;
+                  failed only on the pending row written for run 013
+levels            both partitions' sign-off reports predate the       see below
+                  change of ``rtl/pec_top.sv``
+record            no row for the top                                 see below
+================  =================================================  =================================================
+
+The first run ended after 7,249 seconds on 8 jobs, with drc last.
+
+6. Own checks
+=============
+
+The own checks ran on the repaired top and the partitions' final
+databases (``make check-function``, the layout checks and ``make
+check-timing``). The function checks and the layout checks are given in
+the table below.
+
+================  ===============================================================
+Check             Result
+================  ===============================================================
+Scan shift        PASS at every level; the top's ten chains hold 8,162 own flops
+                  and the partitions' 40 chains (969 or 970 stages on chains 0 to
+                  7, 242 on chains 8 and 9)
+Four-state        PASS
+Heating loop      PASS, 13 cycles
+Throughput        PASS, 34.006 Gpixel/s
+Utilization       PASS: lane 48.5%, history 57.1% with macros; top 6.9% of its
+                  core outside the blocks
+SLVT share        PASS: 0.30%, 0.30%, 1.02%
+Channels          PASS, 11.664 um between lanes, 11.958 um below the history
+M6 share          PASS: 95.1% (lane), 99.9% (history) free of partition signals
+================  ===============================================================
+
+Flat timing and port skew ran while the second sign-off run was still in
+its drc check, so they read the top through the flow's own extraction
+(``6_final.spef`` of the final report, one extraction for both corners)
+and the partitions through theirs. Port skew passes: the worst skew
+across a partition port is 134.7 ps at SS and 111.8 ps at FF, against
+254 ps, where run 013 read 319.8 ps at the history's outputs. Flat timing
+fails:
+
+===========  ======  ===========  ===========  ======================================
+Corner       Mode    Setup WNS    Hold WNS     Worst setup path
+===========  ======  ===========  ===========  ======================================
+slow         func    -391.7 ps    +16.3 ps     ``u_stream_in/lane_data[148]`` to lane
+                     (38 ends)                 3's ``u_input/in_data[28]``
+slow         shift   met          +16.3 ps
+fast         func    -157.4 ps    -2.7 ps
+                     (3 ends)     (2 ends)
+fast         shift   met          -2.7 ps
+===========  ======  ===========  ===========  ======================================
+
+The slow path crosses the strip from the west end to lane 3 on one
+INVx8 that drives 115.5 fF, and the flat view reads 1,062.7 ps from that
+inverter to the output of lane 3's first hold buffer behind the pin.
+Sign-off, with the lane's view and its own extraction, did not list this
+path among its setup misses (section 5); the two extractions were not
+compared net by net.

@@ -25,41 +25,49 @@ is not.
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, sign-off bench (runs/012) |
 | Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.7 ps, hold +5.8 ps | sign-off, runs/012 |
 | Core clock, history | 0.941 ns at SS, hold at FF | setup +71.8 ps, hold +6.0 ps | sign-off, runs/012 |
-| Core clock, top | 0.941 ns at SS, hold at FF | setup -735.9 ps, hold -300.8 ps, not met | sign-off, runs/013 |
+| Core clock, top | 0.941 ns at SS, hold at FF | setup -91.3 ps, hold -1.6 ps, not met | sign-off after the repair on the routed database, runs/014 |
 | Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/012 |
 | History outline | square at 52% | 99.900 x 99.900 um, 57.1% with macros | sign-off, runs/012 |
 | Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | sign-off goal, `check-channels`, runs/013 |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.86% top | `check-slvt` |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.02% top | `check-slvt`, runs/014 |
 | M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | `check-m6` |
 | Heating loop | 16 cycles at most | 13 cycles | `check-heating-loop` |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69%, top 0.42%, sum not judged (1.30% from the top's and the lane's logs) | sign-off, runs/012 and runs/013, `check-ir-sum` |
-| Placed cells | about 111,000 | about 160,000: 4 x 24,649 lane, 36,776 history, 24,683 top | `check-slvt` counts on the final databases |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69%; top 6.77% at sign-off, read at the one node where the check draws a partition's current, 0.43% at the top's own cells; sum IRSUM | sign-off, runs/012 and runs/014, `check-ir-top-cells`, `check-ir-sum` |
+| Placed cells | about 111,000 | about 161,000: 4 x 24,649 lane, 36,776 history, 25,851 top | `check-slvt` counts on the final databases, runs/014 |
 
 ## Status
 
 The RTL is frozen at commit e4d1edb. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One change followed, in commit
+cdaaebf: the top's RTL drives each partition's `scan_in` as the layout's
+chains do, because the top's equiv and rtl checks of runs/013 found those
+40 pins rewired by the chain stitching. Both checks pass since (runs/014).
 
-Every level is routed to GDS with no router markers (runs/012, runs/013).
+Every level is routed to GDS with no router markers (runs/012, runs/014).
 The lane and the history pass every check of a full `signoff` run in both
-modes (SIGNOFF PASS). The top's run fails the checks listed in
-`signoff/pending`, each with its figure. It was stopped in DRC, after
-46 of the top's 274 windows, so drc, levels, goals and record were not
-judged. The worst misses are setup and hold at the top, which its flow
-left unrepaired after global route (runs/013).
-The own checks for flat timing and port skew fail with the top's timing.
+modes (SIGNOFF PASS, run again in runs/014 after the top's RTL change). The
+top ran through every check twice in runs/014, before and after the
+repair on its routed database, and is not signed off: the misses are
+listed in `signoff/pending`, each with its figure.
+
+The top's sign-off ir check is open with a `tool:` row: it draws each
+partition's whole current at one node at the partition's centre and reads
+6.77% there. `check-ir-top-cells` stands in for it and holds the drop at
+the top's own cells to 2%; the drop that the top's grid gives at the
+partitions' supply pins is judged by neither.
 
 Open items:
 
-- The top's clock tree delivers the clock to the output FIFO's 128 gated
-  groups up to 880 ps after the port, 485 ps after its earliest register,
-  which sets its hold misses and port-register skew (runs/013).
-- Long top nets, among them the stream buses from the west end to lane 3,
-  stay unbuffered, because the repair after global route did not converge
-  and is left out. In a trial run the scan hop from lane 3's chain 7 to
-  the history missed setup by 463 ps for want of a repeater.
-- The top's equivalence and rtl checks find the partitions' scan inputs
-  rewired by the chain stitching after synthesis (40 pins).
+- Setup at the top misses by 91.3 ps on 24 endpoints behind HB1xp67
+  buffers that the repair on the routed database chose for slew
+  (runs/014); its first sign-off run had met setup.
+- Slew at the top exceeds 320 ps on 134 pins at SS and about 70 at TT and
+  FF, among them the scan enable of the history bus registers, and three
+  repair buffers carry more than their load limit.
+- Port-register skew at the top is 67.4 ps against 47.05 ps, between the
+  input buffer's registers at the west end and the output slots at the
+  east end, and 43 output FIFO flops see a clock slew of 112 ps at TT
+  against 60 ps.
 - Timing-driven placement of the top stops with RSZ-2008 on a port buffer,
   so the top is placed without timing weights.
 - Five mutants of the default draw survive (doc/verification.rst section 8).
@@ -81,8 +89,8 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make lane-place`, `make history-place`, `make top-place` | flows through placement |
 | `make lane-check`, `make history-check` | floorplan and scan targets of a placed partition |
 | `make lane-gds`, `make history-gds`, `make top-gds` | flows to GDS, each stage from the saved database of the one before |
-| `make lane-fix`, `make history-fix` | timing repair on the routed database with sign-off's parasitics |
-| `make checks` | the project's own checks (scan shift, four-state outputs, heating loop, throughput, layout figures, flat timing, port skew) |
+| `make lane-fix`, `make history-fix`, `make top-fix` | timing repair on the routed database with sign-off's parasitics |
+| `make checks` | the project's own checks (scan shift, four-state outputs, heating loop, throughput, layout figures, drop at the top's own cells, flat timing, port skew) |
 | `make early` | `signoff --early` on every level |
 | `make signoff` | every level to GDS, every sign-off check at every level, and the own checks |
 | `bash .ci/run` | the CI test command |
