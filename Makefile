@@ -64,18 +64,23 @@ signoff-history:
 signoff-top:
 	$(SIGNOFF) run signoff/pec_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pec_top
 
+# The parasitics that sign-off extracts from a level's routed database,
+# which its repair stage reads: a run of the parasitics check alone
+parasitics-%:
+	$(SIGNOFF) run signoff/$*.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
+
 # Every level from a clean checkout to GDS, then the command and the own
 # checks. The partitions come first, because the top reads their views, and
-# each level gets its repair on the routed database with the parasitics of
-# its first sign-off run.
+# each level gets its repair on the routed database with the parasitics
+# that sign-off extracted from it. The repair stops if they are missing.
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) history-gds
-	-$(MAKE) -k signoff-lane signoff-history
+	-$(MAKE) -k parasitics-pec_lane parasitics-pec_history
 	$(MAKE) lane-fix
 	$(MAKE) history-fix
 	$(MAKE) top-gds
-	-$(MAKE) signoff-top
+	-$(MAKE) parasitics-pec_top
 	$(MAKE) top-fix
 	$(MAKE) -k signoff-lane signoff-history signoff-top checks
 

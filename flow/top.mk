@@ -145,9 +145,12 @@ top-final:
 	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
 	  RUN_LOG_NAME_STEM=route_report
 
-# Repair on the routed database with the parasitics of its first sign-off
-# run, then the final report, the GDS and the route report again. The hold
-# margin is the partitions' own.
+# Repair on the routed database with the parasitics that sign-off
+# extracted from it, then the final report, the GDS and the route report
+# again. The hold margin is the partitions' own. The clock-slew bound is
+# sign-off's 60 ps at TT read at SS: the lane's worst clock pin has 30.6 ps
+# at TT in sign-off and 48.9 ps at SS in the stage (run 015), a ratio of
+# 1.6, so 85 ps at SS stands about a tenth below the bar.
 top-fix:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
@@ -156,6 +159,7 @@ top-fix:
 	  FIX_SPEF_WC=SS.spef \
 	  FIX_SPEF_BC=FF.spef \
 	  FIX_SPEF_NAMES=1 \
+	  FIX_CLOCK_SLEW=85 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_HOLD_MARGIN=6 \
 	  FIX_SETUP_MARGIN=5

@@ -124,40 +124,53 @@ buffers (hold +6.1 ps); it found no setup miss. Its detailed route of the
 minutes on 6 threads. Every check then ran again on the repaired database
 (second run below).
 
-The verdicts of both runs are given in the table below. Checks that pass
-in both are lock, size, design, structure, bench, crossings, coverage,
-equiv, placement, grid, gatesim, power, parasitics, corners, macros,
-exceptions, constrained, sdc, routing, rtl, mutants, lvs and goals;
-antenna, rebuilt, frozen and faults do not apply.
+The verdicts of both runs are given in the table below. The second run
+was cut off in its drc check when the build machine was replaced, so it
+has no report; its figures were read from its log while it ran, and the
+log went with the machine. Checks that pass in the first run are lock,
+size, design, structure, bench, crossings, coverage, equiv, placement,
+grid, gatesim, power, parasitics, corners, macros, exceptions,
+constrained, sdc, routing, rtl, mutants, lvs and goals; antenna, rebuilt,
+frozen and faults do not apply. Of the second run's passing checks only
+rtl and equiv were read; its other verdicts are not known.
 
 ================  =================================================  =================================================
 Check             First run (routed top)                             Second run (after ``top-fix``)
 ================  =================================================  =================================================
-slack             setup met (+9.7 ps at SS); hold -2.3 ps at SS on   see below
-                  1 endpoint, -27.4 ps at FF on 22 endpoints
-                  (-127.4 ps in all), ``u_history/hist_level_valid
-                  [0]`` to ``u_hist_bus/lane_level_valid[0]``
-electrical        slew over 320 ps on 1,279 pins at SS (worst        see below
-                  558.2 ps at the scan enable of
-                  ``u_hist_bus/history_dose_tile[27]``), load over
-                  the limit on 1 pin (100.2 fF of 92.16 fF at
-                  ``u_stream_in/_3217_/Y``)
-clocks            port-register skew 64.3 ps at SS and 51.4 ps at    see below
-                  TT against 47.05 ps (latest ``u_stream_out/
-                  port_slot``); clock-pin slew 112.0 ps at TT on 39
+slack             setup met (+9.7 ps at SS); hold -2.3 ps at SS on   setup -91.3 ps at SS on 24 endpoints (-853.7 ps
+                  1 endpoint, -27.4 ps at FF on 22 endpoints         in all), ``u_stream_out/read_select[14]`` to
+                  (-127.4 ps in all), ``u_history/hist_level_valid   ``u_stream_out/slot_data[61]``; output setup
+                  [0]`` to ``u_hist_bus/lane_level_valid[0]``        -6.5 ps at ``pix_out_data[45]``; hold -1.6 ps at
+                                                                     FF on 2 endpoints from ``pix_out_ready``
+electrical        slew over 320 ps on 1,279 pins at SS (worst        slew over 320 ps on 134 pins at SS (worst
+                  558.2 ps at the scan enable of                     625.2 ps at ``hold4195/A``), 70 at TT and 67 at
+                  ``u_hist_bus/history_dose_tile[27]``), load over   FF (worst 597.9 ps at FF at the same scan
+                  the limit on 1 pin (100.2 fF of 92.16 fF at        enable); load over the limit on 3 pins (28.91 fF
+                  ``u_stream_in/_3217_/Y``)                          of 23.04 fF at ``wire4896/Y``)
+clocks            port-register skew 64.3 ps at SS and 51.4 ps at    port-register skew 67.4 ps at SS and 53.7 ps at
+                  TT against 47.05 ps (latest ``u_stream_out/        TT; clock-pin slew 112.0 ps at TT on 43 output
+                  port_slot``); clock-pin slew 112.0 ps at TT on 39  FIFO flops
                   output FIFO flops against 60 ps
-ir                6.69% on VDD and 6.77% on VSS at the centre node   see below
+ir                6.69% on VDD and 6.77% on VSS at the centre node   the same
                   of lane 2 and lane 1 against 2%
-drc               no marker outside the 17 rules that stock blocks   see below
-                  break too (154,715 markers there, not judged), on
-                  274 of the die's 1,368 windows that the deck drew;
+drc               no marker outside the 17 rules that stock blocks   not finished: the run was cut off in this check,
+                  break too (154,715 markers there, not judged), on  at 99 of 274 windows, when the build machine
+                  274 of the die's 1,368 windows that the deck drew; was replaced
                   failed only on the pending row written for run 013
-levels            both partitions' sign-off reports predate the       see below
+levels            both partitions' sign-off reports predate the      not reached
                   change of ``rtl/pec_top.sv``
-record            no row for the top                                 see below
+record            no row for the top                                 not reached
 ================  =================================================  =================================================
 
-The first run ended after 7,249 seconds on 8 jobs, with drc last.
+The repair's slew fixes took six HB1xp67 delay cells as load buffers
+(``load_slew*``), because the stages from the tree on free the HB cells
+for hold. One of them, ``u_stream_out/load_slew4819``, drives 24.2 fF on
+the worst path's read select net with 393 ps of slew and 174 ps of delay
+in the flow's report of the repaired database. The stage estimated the new nets before
+routing them, found no setup miss and did not run again after the route.
+
+The first run ended after 7,249 seconds on 8 jobs, with drc last. Run
+015 repeats both runs on a rebuilt database.
 
 6. Own checks
 =============

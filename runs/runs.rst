@@ -53,6 +53,6 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 014   ``pec_top``      global route and       +11.7     0         +10.1     0         \-     \-           014_top_clock_layers.rst
                        repair
 014   ``pec_top``      sign-off (FAIL)        +9.7      0         -27.4     0         0      5,066 cells  014_top_clock_layers.rst
-014   ``pec_top``      sign-off after fix     -91.3     -854      -1.6      0         0      CELLAREA     014_top_clock_layers.rst
-                       (FAIL)
+014   ``pec_top``      sign-off after fix     -91.3     -854      -1.6      0         \-     \-           014_top_clock_layers.rst
+                       (cut off in drc)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

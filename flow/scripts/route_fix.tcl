@@ -55,8 +55,68 @@ foreach inst [$block getInsts] {
 source $::env(FIX_ROUTE_LAYERS)
 remove_fillers
 global_route -start_incremental
+
+# Slow clock edges: where a register's clock pin sees more slew than
+# FIX_CLOCK_SLEW (ps, the worst corner loaded) the driver of its net takes
+# the next size of its family, for up to three rounds. Sign-off judges
+# clock-pin slew at TT; the stage reads SS and FF only.
+proc next_clock_master { name } {
+  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> base suffix] } {
+    return ""
+  }
+  foreach family { {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+                   {BUFx2 BUFx3 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} } {
+    set i [lsearch -exact $family $base]
+    if { $i >= 0 && $i < [llength $family] - 1 } {
+      return "[lindex $family [expr { $i + 1 }]]$suffix"
+    }
+  }
+  return ""
+}
+
+if { [info exists ::env(FIX_CLOCK_SLEW)] } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set drivers {}
+    set slow_pins 0
+    foreach pin [all_registers -clock_pins] {
+      if { [get_property $pin slew_max] <= $::env(FIX_CLOCK_SLEW) } {
+        continue
+      }
+      incr slow_pins
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          dict set drivers [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    utl::report "Clock slew round $round: $slow_pins clock pins over $::env(FIX_CLOCK_SLEW) ps, [dict size $drivers] drivers"
+    set resized 0
+    dict for { name master } $drivers {
+      set bigger [next_clock_master $master]
+      if { $bigger == "" } {
+        utl::report "  $name ($master): no larger size"
+        continue
+      }
+      utl::report "  $name: $master to $bigger"
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $bigger]
+      incr resized
+    }
+    if { $resized == 0 } {
+      break
+    }
+  }
+}
+# The HB delay cells serve hold repair only. Left free for the slew and
+# setup repairs, repair_design took HB1xp67 as load buffers on the top's
+# output slot select nets, and setup at SS fell from +9.7 to -91.3 ps
+# (runs/014).
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_design -verbose
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
+set_dont_use $delay_cells
 repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
 
 set changed {}
@@ -94,7 +154,15 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -verbose 0
+
+# The detailed router routes the whole block again whatever was touched
+# (32 minutes for the lane's two new buffers, run 015), so it runs only
+# where a cell changed.
+if { [llength $changed] > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -verbose 0
+} else {
+  utl::report "Route fix: nothing changed, the routing stands"
+}
 
 # =============================================================================
 # Fill and result
