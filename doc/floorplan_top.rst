@@ -628,5 +628,10 @@ reached lane 3's FIFO groups 330 ps after the other lanes'. With the
 clock on M5 to M7 and less capacity kept back above M3 (section 8.4), and
 the repair after global route back in, the routed top of run 014 met
 setup at sign-off and missed hold by 27.4 ps at FF on 22 endpoints before
-the repair on the routed database. The figures after that repair are
-those of runs/014 and ``signoff/pending``.
+the repair on the routed database. That repair's slew fixes took HB1xp67
+delay cells as load buffers, and setup fell to -91.3 ps (runs/014). The
+repair stage (``flow/scripts/route_fix.tcl``) now keeps the HB cells for
+hold alone, and sizes up the drivers of the top's slow clock nets. The top
+built again in run 015 met setup at sign-off after the repair (+28.8 ps
+at SS) and missed hold by 16.0 ps at FF; its misses are those of runs/015
+and ``signoff/pending``.

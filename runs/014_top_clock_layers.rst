@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 014: top clock above the strip, repair after route
-=====================================================
+======================================================
 
 Run 013 left the top with setup -735.9 ps and hold -300.8 ps at sign-off,
 and its equivalence and rtl checks found the partitions' scan inputs
@@ -155,8 +155,9 @@ ir                6.69% on VDD and 6.77% on VSS at the centre node   the same
                   of lane 2 and lane 1 against 2%
 drc               no marker outside the 17 rules that stock blocks   not finished: the run was cut off in this check,
                   break too (154,715 markers there, not judged), on  at 99 of 274 windows, when the build machine
-                  274 of the die's 1,368 windows that the deck drew; was replaced
-                  failed only on the pending row written for run 013
+                  274 of the die's 1,368 windows that the deck       was replaced
+                  drew; failed only on the pending row written for
+                  run 013
 levels            both partitions' sign-off reports predate the      not reached
                   change of ``rtl/pec_top.sv``
 record            no row for the top                                 not reached

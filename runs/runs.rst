@@ -55,4 +55,12 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 014   ``pec_top``      sign-off (FAIL)        +9.7      0         -27.4     0         0      5,066 cells  014_top_clock_layers.rst
 014   ``pec_top``      sign-off after fix     -91.3     -854      -1.6      0         \-     \-           014_top_clock_layers.rst
                        (cut off in drc)
+015   ``pec_lane``     sign-off (PASS),       +64.5     0         +6.0      0         0      3,212 cells  015_rebuild.rst
+                       rebuilt
+015   ``pec_history``  sign-off (PASS),       +72.5     0         +6.4      0         0      4,460 cells  015_rebuild.rst
+                       rebuilt
+015   ``pec_top``      global route and       -52.5     -52.5     +10.0     0         \-     \-           015_rebuild.rst
+                       repair
+015   ``pec_top``      sign-off after fix     +28.8     0         -16.0     0         0      5,046 cells  015_rebuild.rst
+                       (OPEN)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

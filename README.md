@@ -23,17 +23,17 @@ is not.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, sign-off bench (runs/012) |
-| Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.7 ps, hold +5.8 ps | sign-off, runs/012 |
-| Core clock, history | 0.941 ns at SS, hold at FF | setup +71.8 ps, hold +6.0 ps | sign-off, runs/012 |
-| Core clock, top | 0.941 ns at SS, hold at FF | setup -91.3 ps, hold -1.6 ps, not met | sign-off after the repair on the routed database, runs/014 |
+| Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.5 ps, hold +6.0 ps | sign-off, runs/015 |
+| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/015 |
+| Core clock, top | 0.941 ns at SS, hold at FF | setup +28.8 ps, hold -16.0 ps, not met | sign-off after the repair on the routed database, runs/015 |
 | Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/012 |
 | History outline | square at 52% | 99.900 x 99.900 um, 57.1% with macros | sign-off, runs/012 |
 | Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | sign-off goal, `check-channels`, runs/013 |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.02% top | `check-slvt`, runs/014 |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.77% top | `check-slvt`, runs/015 |
 | M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | `check-m6` |
 | Heating loop | 16 cycles at most | 13 cycles | `check-heating-loop` |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69%; top 6.77% at sign-off, read at the one node where the check draws a partition's current, 0.43% at the top's own cells; sum IRSUM | sign-off, runs/012 and runs/014, `check-ir-top-cells`, `check-ir-sum` |
-| Placed cells | about 111,000 | about 161,000: 4 x 24,649 lane, 36,776 history, 25,851 top | `check-slvt` counts on the final databases, runs/014 |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69%; top 6.77% at sign-off, read at the one node where the check draws a partition's current, 0.74% at the top's own cells; sum not judged (`check-ir-sum` fails without the top's figure; 0.88% + 0.74% = 1.62%) | sign-off, `check-ir-top-cells`, `check-ir-sum`, runs/015 |
+| Placed cells | about 111,000 | about 161,000: 4 x 24,647 lane, 36,776 history, 25,301 top | `check-slvt` counts on the final databases, runs/015 |
 
 ## Status
 
@@ -43,31 +43,43 @@ cdaaebf: the top's RTL drives each partition's `scan_in` as the layout's
 chains do, because the top's equiv and rtl checks of runs/013 found those
 40 pins rewired by the chain stitching. Both checks pass since (runs/014).
 
-Every level is routed to GDS with no router markers (runs/012, runs/014).
-The lane and the history pass every check of a full `signoff` run in both
-modes (SIGNOFF PASS, run again in runs/014 after the top's RTL change). The
-top ran through every check twice in runs/014, before and after the
-repair on its routed database, and is not signed off: the misses are
-listed in `signoff/pending`, each with its figure.
+Every level was built again from the repository on a new build machine
+in runs/015 and routed to GDS with no router markers. The lane and the
+history pass every check of a full `signoff` run in both modes (SIGNOFF
+PASS, runs/015). The top ran through every check after the repair on its
+routed database (SIGNOFF OPEN, runs/015) and is not signed off: setup,
+drc, levels and goals pass, and the misses are listed in
+`signoff/pending`, each with its figure.
 
 The top's sign-off ir check is open with a `tool:` row: it draws each
 partition's whole current at one node at the partition's centre and reads
-6.77% there. `check-ir-top-cells` stands in for it and holds the drop at
-the top's own cells to 2%; the drop that the top's grid gives at the
-partitions' supply pins is judged by neither.
+6.77% there (tried again with signoff 1.6d in runs/015). `check-ir-top-cells`
+stands in for it and holds the drop at the top's own cells to 2%; the drop
+that the top's grid gives at the partitions' supply pins is judged by
+neither, and `check-ir-sum` fails for want of the top's figure.
 
 Open items:
 
-- Setup at the top misses by 91.3 ps on 24 endpoints behind HB1xp67
-  buffers that the repair on the routed database chose for slew
-  (runs/014); its first sign-off run had met setup.
-- Slew at the top exceeds 320 ps on 134 pins at SS and about 70 at TT and
-  FF, among them the scan enable of the history bus registers, and three
-  repair buffers carry more than their load limit.
-- Port-register skew at the top is 67.4 ps against 47.05 ps, between the
-  input buffer's registers at the west end and the output slots at the
-  east end, and 43 output FIFO flops see a clock slew of 112 ps at TT
-  against 60 ps.
+- Hold at the top misses by 16.0 ps at FF on 5 endpoints from lane 0's
+  history outputs to the history bus registers, whose clock passes a
+  79 ps long-wire buffer of the tree. The repair stage read +6.0 ps
+  before it routed the whole top again; the nets that it created were
+  timed without wires (EST-0027).
+- Slew at the top exceeds 320 ps on 57 pins at SS, 41 at TT and 53 at FF,
+  the worst at a cloned scan-enable driver whose parasitics the repair
+  stage could not match by name.
+- Port-register skew at the top is 68.3 ps against 47.05 ps at SS, and
+  31 output FIFO flops see a clock slew of up to 137.5 ps at TT against
+  60 ps. The repair's clock-driver sizing did not cure it: the slew is the
+  wire's (140.2 ps at SS behind a BUFx24), and its bound of 85 ps at SS,
+  taken from the lane's driver-bound pins, let most of these pins pass.
+- Flat timing across the levels (`check-flat-timing`) misses setup by
+  345.3 ps at SS into lane 3's pixel inputs, where one INVx8 drives the
+  stream bus from the west end and the pin sees 1.8 ns of slew. The
+  partitions' timing views carry no slew limit and scalar setup and hold
+  values, so neither the top's repair nor sign-off at the top sees the
+  miss. Flat hold misses by 20.1 ps at FF on the path of the top's hold
+  miss.
 - Timing-driven placement of the top stops with RSZ-2008 on a port buffer,
   so the top is placed without timing weights.
 - Five mutants of the default draw survive (doc/verification.rst section 8).
@@ -101,8 +113,8 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone took 15 minutes for all of it on the 15-core build
-machine.
+clean clone took 24 minutes for all of it on the 15-core build
+machine (a run on commit d91524a, in runs/015).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
