@@ -33,7 +33,7 @@ Field height R                 64 to 512 rows, in steps of 16
 Passes per job P               1 to 255
 Tiles                          2,048 of 16 x 16 pixels, 16-bit heat
 Memories                       24 macros (section 5)
-History taps TAPS              3 (section 3.7, chosen in section 8)
+History taps TAPS              3 (3 to 7, section 3.7; chosen in section 8)
 =============================  =====================================
 
 A row is 256 pixels of one stripe, carried as 32 groups of 8 pixels. A pass
@@ -389,6 +389,7 @@ slots and three of any six. The C read, and the N read up to TAPS = 7, are
 therefore always in time, and so is the S read. With TAPS = 8 or 9 the S
 word of the next span is needed by the fetching request too, and three reads
 no longer fit in four slots, so TAPS is limited to 3 to 7 by this structure.
+The history stops elaboration with an error for any other value.
 A tag on every slot is checked at every select by an assertion.
 
 The loop from a dose leaving the lane's output register to the first table

@@ -29,6 +29,12 @@ module pec_history #(
   output logic [23:0] hist_level
 );
 
+  // The tap-word schedule serves 3 to 7 taps (specification, section 3.7);
+  // any other count stops elaboration
+  if (TAPS < 3 || TAPS > 7) begin : taps_range
+    $error("pec_history: TAPS out of range, the tap-word schedule serves 3 to 7");
+  end
+
   // Chains are stitched in the flow.
   assign scan_out = 8'd0;
 

@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power.macro_mw]
 fakeregfile_128x64 = 5.0
+
+# Outline at RTL freeze: square at 52% starting utilization, 99.900 x 99.900 um
+[[goal]]
+figure = "die_area_um2"
+max = 9980.1

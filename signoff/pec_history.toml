@@ -54,7 +54,3 @@ what   = "unread_input"
 names  = ["hist_dose_tile[9]", "hist_dose_tile[10]", "hist_dose_tile[20]", "hist_dose_tile[21]", "hist_dose_tile[31]", "hist_dose_tile[32]", "hist_dose_tile[42]", "hist_dose_tile[43]"]
 reason = "each lane's dose tile carries its own lane number, which only the channel's assertion reads"
 
-# Outline from the specification's section 9 (99.900 x 99.900 um), held from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max    = 9980.1

@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeregfile_32x46 = 3.0
 fakeram7_64x256 = 8.0
+
+# Outline at RTL freeze: 1.6:1 at 46% starting utilization, 132.624 x 82.890 um
+[[goal]]
+figure = "die_area_um2"
+max = 10993.3

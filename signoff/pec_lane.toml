@@ -47,7 +47,3 @@ output_ns = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Outline from the specification's section 9 (132.624 x 82.890 um), held from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max    = 10993.3

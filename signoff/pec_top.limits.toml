@@ -61,3 +61,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gpix_s"
 min = 34.0
+
+# Outline at RTL freeze: channels of 12 um at most, 569.808 x 231.660 um
+[[goal]]
+figure = "die_area_um2"
+max = 132002.0

@@ -132,7 +132,3 @@ what   = "unread_input"
 names  = ["ahb_trans[0]"]
 reason = "SEQ and NONSEQ transfers are served alike, so HTRANS[0] is not read"
 
-# Outline from the specification's section 9 (569.808 x 231.660 um), held from RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max    = 132002.0
