@@ -39,6 +39,10 @@ set_case_analysis 0 [get_ports test_mode]
 # =============================================================================
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# Every pin of the design, the partitions' pins among them, whose views
+# carry tighter limits of their own on data inputs
+set_max_transition 320 [current_design]
 set_load 5 [all_outputs]
 
 # =============================================================================

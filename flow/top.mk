@@ -24,6 +24,16 @@ top_orfs = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # from its placed database otherwise (CI places only). Each corner has an
 # OpenROAD session of its own: WC gives the slow view and the LEF, BC the
 # fast view and TC the typical view, which only sign-off reads.
+# The slew that the views allow at a partition's data input (ps). The
+# views' setup and hold values are written with an ideal edge at the pin,
+# and inside the lane each picosecond of input slew at SS costs about a
+# quarter of a picosecond of setup (76.6 ps of input slack with an ideal
+# edge, 67.8 at 40 ps, 54.7 at 80 ps, -2.1 at 320 ps, read on run 015's
+# final lane with its SS parasitics). At 50 ps the views' figures hold
+# within about 13 ps, and the partition's own run assumed a BUFx2 driver,
+# whose edge into 5 to 10 fF is 16 to 29 ps at SS.
+TOP_VIEW_MAX_TRANSITION ?= 50
+
 partition_results = $(TOP_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 partition_database = $(firstword $(wildcard $(call partition_results,$(1))/6_final.odb) \
 	$(call partition_results,$(1))/3_place.odb)
@@ -39,6 +49,7 @@ abstract = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	ABSTRACT_DIR=$(TOP_VIEWS) \
 	ABSTRACT_CORNER=$(2) \
 	ABSTRACT_VIEW=$(3) \
+	ABSTRACT_MAX_TRANSITION=$(TOP_VIEW_MAX_TRANSITION) \
 	run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/top_abstract.tcl \
 	RUN_LOG_NAME_STEM=$(1)_$(3)
 
@@ -147,10 +158,11 @@ top-final:
 
 # Repair on the routed database with the parasitics that sign-off
 # extracted from it, then the final report, the GDS and the route report
-# again. The hold margin is the partitions' own. The clock-slew bound is
-# sign-off's 60 ps at TT read at SS: the lane's worst clock pin has 30.6 ps
-# at TT in sign-off and 48.9 ps at SS in the stage (run 015), a ratio of
-# 1.6, so 85 ps at SS stands about a tenth below the bar.
+# again. The hold margin is the partitions' own. Each round ends with the
+# stage's own extraction of what it routed, and the second round repairs
+# what the first one's new wires broke. Clock nets with more than 60 ps at
+# SS on a register pin are split: sign-off's bound is 60 ps at TT, and on
+# the wire-bound nets of run 015 the slew was nearly the same at SS and TT.
 top-fix:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
@@ -159,7 +171,8 @@ top-fix:
 	  FIX_SPEF_WC=SS.spef \
 	  FIX_SPEF_BC=FF.spef \
 	  FIX_SPEF_NAMES=1 \
-	  FIX_CLOCK_SLEW=85 \
+	  FIX_CLOCK_SLEW=60 \
+	  FIX_ROUNDS=2 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_HOLD_MARGIN=6 \
 	  FIX_SETUP_MARGIN=5

@@ -31,53 +31,13 @@ foreach lane $lanes origin [dict get $geometry lanes] {
 lassign [dict get $geometry history] x y
 place_fixed [lindex $history 0] [microns_to_dbu $x] [microns_to_dbu $y] R0 0
 
-# =============================================================================
-# Channel below the history
-# =============================================================================
-
-# The channel between the lane row and the history stays free of cells,
-# like the channels between lanes, whose rows the row halo removes. Every
-# row that crosses it is split at the history's west and east edges
-# before the taps go in. A placement blockage would leave the rows, and
-# tapcell would put taps under it that the detailed placer rejects.
+# The channel between the lane row and the history keeps its rows below
+# the history. Cut there in runs 013 to 015, the rows left no place near
+# the history's south-edge pins, and nets to them crossed up to 95 um
+# without a buffer (runs/016).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set history_box [[lindex $history 0] getBBox]
 set lane_box [[lindex $lanes 0] getBBox]
-set channel_bottom [$lane_box yMax]
-set channel_top [$history_box yMin]
-set cut_west [$history_box xMin]
-set cut_east [$history_box xMax]
-
-set split 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top } {
-    continue
-  }
-  if { [$box xMax] <= $cut_west || [$box xMin] >= $cut_east } {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  lassign [$row getOrigin] x y
-  set row_end [$box xMax]
-  odb::dbRow_destroy $row
-
-  set west_sites [expr { ($cut_west - $x) / $spacing }]
-  if { $west_sites > 0 } {
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
-  }
-  set east_x [expr { $x + (($cut_east - $x + $spacing - 1) / $spacing) * $spacing }]
-  set east_sites [expr { ($row_end - $east_x) / $spacing }]
-  if { $east_sites > 0 } {
-    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
-  }
-  incr split
-}
-utl::report "Rows split around the channel below the history: $split"
 
 # =============================================================================
 # North row

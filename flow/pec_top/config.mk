@@ -97,11 +97,17 @@ export PLACE_DENSITY          = 0.40
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export TOP_SCAN_PORT_BUFFER   = BUFx2_ASAP7_75t_L
 
-# The timing-driven placer's rebuffering stopped with RSZ-2008 (wire step
-# options empty) on a port buffer once both partitions' routed views were
-# read, so the top is placed without timing weights. Timing is repaired
-# after placement and after the tree.
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement. Its rebuffering stopped with RSZ-2008 (wire
+# step options empty) on a port buffer in runs 013 to 015, with views that
+# carried no pin limits.
+export GPL_TIMING_DRIVEN      = 1
+
+# Slew and load are repaired to 80% and 90% of their limits before
+# routing, so that routed wires and the repair on the routed database
+# leave no pin over them: run 015 ended with 57 pins over 320 ps at SS,
+# on scan-enable and output-FIFO select nets.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 
 # Routability mode is off. The placer's congestion estimate at the top
 # stays near 22% of tiles overflowed whatever the few own cells do, and
@@ -123,7 +129,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # out with no layer rules, and global route then charged each of those
 # nets about 200 tracks in its tiles (runs/013), so the roots keep the
 # default rule.
+# Leaves are held to 30 um. Clustered by the buffers' load alone, the
+# output FIFO's gated leaves each spanned up to 93 um of one row (12 or 13
+# flops), and their wire gave 140.2 ps of slew at SS behind a BUFx24
+# (runs/015).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
                   -buf_list {$(CTS_BUF_LIST)} \
                   -macro_clustering_max_diameter 50 -macro_clustering_size 8 \
                   -apply_ndr none
@@ -157,7 +168,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # the strip's nets to 551 mm of wire, against 494 mm with these (runs/014).
 export TOP_GRT_ADJUSTMENT ?= M2 0.50 M3 0.40 M4 0.10 M5 0.10 M6 0.05 M7 0.05
 
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_grt.tcl
+export TOP_FLOW_DIR          = $(TOP_FLOW)
+
+# A buffer sits in the first row beside each partition input whose driver
+# lies more than 20 um away, so that the views' 50 ps limit at the pin is
+# met by placement rather than by the repair
+export TOP_PIN_BUFFER        = BUFx4_ASAP7_75t_L
+export TOP_PIN_BUFFER_REACH  = 20
+export TOP_PIN_BUFFER_OFFSET = 2.5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl
 
 # The kit's technology LEF has no antenna rules, so antenna repair finds

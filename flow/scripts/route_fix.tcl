@@ -9,12 +9,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # flow's final report then writes 6_final again.
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# =============================================================================
+# Sign-off's parasitics
+# =============================================================================
 
 # At the top, names that the tools made at the top scope from hierarchical
 # ones (clknet_0_u_stream_out/_10348_) are escaped first: read as they
 # stand, at least a thousand of the top's nets stayed without parasitics
 # (runs/014).
-set block [ord::get_db_block]
 set modules {}
 foreach module_instance [$block getModInsts] {
   if { [[$module_instance getParent] getName] == [[$block getTopModule] getName] } {
@@ -37,131 +41,228 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# A routed net that the parasitics leave out is timed without its wire,
+# and repair would miss its slew (a cloned clock gate of run 015, whose
+# scan-enable pin read 59 ps here and 501 ps in sign-off). Every driver
+# without parasitics must have no routed wire.
+proc unannotated_routed_nets { } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set routed {}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      lappend routed [$net getName]
+    }
+  }
+  return [lsort -unique $routed]
+}
+
+set missing [unannotated_routed_nets]
+if { [llength $missing] > 0 } {
+  utl::warn FLW 1 "[llength $missing] routed nets without sign-off parasitics: [lrange $missing 0 9]"
+}
+
+# Flat names that hold the divider are renamed, so that the next
+# extraction, the stage's own and sign-off's, names them as the database
+# does. Parasitics already read stay with their nets.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string first / $name] >= 0 && [lsearch -exact $modules [lindex [split $name /] 0]] < 0 } {
+    $inst rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [string first / $name] >= 0 && [lsearch -exact $modules [lindex [split $name /] 0]] < 0 } {
+    $net rename [string map {/ _} $name]
+    incr renamed
+  }
+}
+utl::report "Route fix: $renamed flat names with a divider renamed"
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # =============================================================================
-# Repair
+# Rounds of repair
 # =============================================================================
 
-# Only new and resized cells may move: every other instance is locked
-# around the legalization and given back its status afterwards.
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
-}
-
-source $::env(FIX_ROUTE_LAYERS)
-remove_fillers
-global_route -start_incremental
-
-# Slow clock edges: where a register's clock pin sees more slew than
-# FIX_CLOCK_SLEW (ps, the worst corner loaded) the driver of its net takes
-# the next size of its family, for up to three rounds. Sign-off judges
-# clock-pin slew at TT; the stage reads SS and FF only.
-proc next_clock_master { name } {
-  if { ![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> base suffix] } {
-    return ""
-  }
-  foreach family { {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-                   {BUFx2 BUFx3 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} } {
-    set i [lsearch -exact $family $base]
-    if { $i >= 0 && $i < [llength $family] - 1 } {
-      return "[lindex $family [expr { $i + 1 }]]$suffix"
-    }
-  }
-  return ""
-}
-
-if { [info exists ::env(FIX_CLOCK_SLEW)] } {
-  for { set round 1 } { $round <= 3 } { incr round } {
-    set drivers {}
-    set slow_pins 0
-    foreach pin [all_registers -clock_pins] {
-      if { [get_property $pin slew_max] <= $::env(FIX_CLOCK_SLEW) } {
-        continue
-      }
-      incr slow_pins
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          dict set drivers [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
-        }
-      }
-    }
-    utl::report "Clock slew round $round: $slow_pins clock pins over $::env(FIX_CLOCK_SLEW) ps, [dict size $drivers] drivers"
-    set resized 0
-    dict for { name master } $drivers {
-      set bigger [next_clock_master $master]
-      if { $bigger == "" } {
-        utl::report "  $name ($master): no larger size"
-        continue
-      }
-      utl::report "  $name: $master to $bigger"
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $bigger]
-      incr resized
-    }
-    if { $resized == 0 } {
-      break
-    }
-  }
-}
 # The HB delay cells serve hold repair only. Left free for the slew and
 # setup repairs, repair_design took HB1xp67 as load buffers on the top's
 # output slot select nets, and setup at SS fell from +9.7 to -91.3 ps
 # (runs/014).
 set delay_cells [get_lib_cells */HB*]
-set_dont_use $delay_cells
-repair_design -verbose
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
-set_dont_use $delay_cells
-repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
+source $::env(FIX_ROUTE_LAYERS)
+remove_fillers
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [$inst getMaster] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
+# Clock nets whose register pins see more slew than FIX_CLOCK_SLEW (ps, at
+# the worst corner loaded) are split: the half of the sinks farthest from
+# the driver move to a new buffer of the driver's size at their centre.
+# Larger drivers did not cure such nets in run 015, whose slew the wire
+# sets (140.2 ps behind a BUFx24).
+proc split_slow_clock_nets { bound round } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > $bound } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  set index 0
+  dict for { name net } $nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if { $driver == "" || [llength $sinks] < 4 } {
+      utl::report "  $name: [llength $sinks] sinks, left as it is"
+      continue
+    }
+    set origin [[$driver getInst] getLocation]
+    set ranked {}
+    foreach iterm $sinks {
+      set location [[$iterm getInst] getLocation]
+      set distance [expr { abs([lindex $location 0] - [lindex $origin 0]) \
+        + abs([lindex $location 1] - [lindex $origin 1]) }]
+      lappend ranked [list $distance $iterm $location]
+    }
+    set ranked [lsort -integer -decreasing -index 0 $ranked]
+    set far [lrange $ranked 0 [expr { [llength $ranked] / 2 - 1 }]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      incr x [lindex [lindex $entry 2] 0]
+      incr y [lindex [lindex $entry 2] 1]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr { double($x) / [llength $far] / $units }] \
+      [expr { double($y) / [llength $far] / $units }]]
+    set master [[[$driver getInst] getMaster] getName]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
+      -location $location -buffer_name clock_split_${round}_$index \
+      -net_name clock_split_net_${round}_$index
+    utl::report "  $name: [llength $far] of [llength $sinks] sinks to clock_split_${round}_$index ($master)"
+    incr index
   }
+  return $index
 }
-utl::report "Route fix: [llength $changed] new or resized cells"
 
-# Wires of every net on a new or resized cell are routed again
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
-      dict set touched [$net getName] 1
-      set wire [$net getWire]
-      if { $wire != "NULL" } {
-        odb::dbWire_destroy $wire
+# The stage's own extraction of its routed result, read for every corner
+# as sign-off reads its one extraction
+proc extract_stage { round } {
+  # Via resistance from the platform's RC settings (kilohms), which the
+  # technology LEF lacks
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl r]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms] } {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr { 1000.0 * $kilohms }]
+    }
+  }
+  close $stream
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/fix_round_$round.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+set rounds [expr { [info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 1 }]
+for { set round 1 } { $round <= $rounds } { incr round } {
+  utl::report "Route fix round $round"
+
+  # Only new and resized cells may move: every other instance is locked
+  # around the legalization and given back its status afterwards
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+
+  if { [info exists ::env(FIX_CLOCK_SLEW)] } {
+    set split [split_slow_clock_nets $::env(FIX_CLOCK_SLEW) $round]
+    utl::report "Clock nets split: $split"
+  }
+
+  set_dont_use $delay_cells
+  repair_design -verbose
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
+  set_dont_use $delay_cells
+  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [$inst getMaster] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+  utl::report "Route fix round $round: [llength $changed] new or resized cells"
+
+  # Wires of every net on a new or resized cell are routed again
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] 1
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
       }
     }
   }
-}
-global_route -end_incremental
+  global_route -end_incremental
 
-# The detailed router routes the whole block again whatever was touched
-# (32 minutes for the lane's two new buffers, run 015), so it runs only
-# where a cell changed.
-if { [llength $changed] > 0 } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc.rpt -verbose 0
-} else {
-  utl::report "Route fix: nothing changed, the routing stands"
+  if { [llength $changed] == 0 } {
+    utl::report "Route fix round $round: nothing changed, the routing stands"
+    break
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc_$round.rpt -verbose 0
+
+  # What the round built is timed on its own wires before the next round
+  # or the end. The repairs time the nets that they create without wires
+  # (EST-0027), and in run 015 this stage read +6.0 ps of hold where
+  # sign-off then read -16.0 ps.
+  extract_stage $round
+  set slew_misses [sta::max_slew_violation_count]
+  utl::report "Route fix round $round, own extraction: $slew_misses slew misses"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # =============================================================================

@@ -59,6 +59,128 @@ if { $view != "power" } {
 }
 
 # =============================================================================
+# Pin limits of the timing view
+# =============================================================================
+
+# The model carries no slew or load limit of its own, so the top's repair
+# and its sign-off would judge no partition pin. Every data input gets the
+# slew that the partition's setup and hold values hold for
+# (ABSTRACT_MAX_TRANSITION, in ps, see doc/constraints.rst), and every
+# output the capacitance that its driving cell inside the partition may
+# still take: that cell's own Liberty limit less the load inside.
+
+# Liberty limits of output pins, as cell/pin -> fF
+proc liberty_output_limits { files } {
+  set limits [dict create]
+  foreach file $files {
+    if { [file extension $file] == ".gz" } {
+      set stream [open "|zcat $file" r]
+    } else {
+      set stream [open $file r]
+    }
+    set cell ""
+    set pin ""
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+        set cell $name
+        set pin ""
+      } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+        set pin $name
+      } elseif { $pin != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $stream
+  }
+  return $limits
+}
+
+proc view_pin_limits { lib_file max_transition cap_limits clocks } {
+  set stream [open $lib_file r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set out {}
+  set pin ""
+  set inputs 0
+  set outputs 0
+  foreach line $lines {
+    lappend out $line
+    # A bus group carries a direction of its own, which stays as it is
+    if { [regexp {^\s*bus\s*\(} $line] } {
+      set pin ""
+    } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+      set pin $name
+    } elseif { $pin == "" } {
+      continue
+    } elseif { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+      if { [lsearch -exact $clocks $pin] < 0 } {
+        lappend out "${indent}max_transition : $max_transition;"
+        incr inputs
+      }
+    } elseif { [regexp {^(\s*)direction\s*:\s*output\s*;} $line -> indent] } {
+      if { ![dict exists $cap_limits $pin] } {
+        error "no capacitance limit for output $pin"
+      }
+      lappend out "${indent}max_capacitance : [dict get $cap_limits $pin];"
+      incr outputs
+    }
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $out "\n"]
+  close $stream
+  return [list $inputs $outputs]
+}
+
+if { $view != "power" } {
+  set lib_limits [liberty_output_limits \
+    [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+
+  # Each output port's driver: its Liberty limit less the pins and wire
+  # that it drives inside the partition, without the SDC's port load
+  set_load 0 [all_outputs]
+  set cap_limits [dict create]
+  set tightest ""
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set port [$bterm getName]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      error "$design: output $port has no driving cell"
+    }
+    set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+    if { ![dict exists $lib_limits $key] } {
+      error "$design: no Liberty capacitance limit for $key (output $port)"
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [[$bterm getNet] getName]
+    set report [sta::redirect_string_end]
+    if { ![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $report -> inside] } {
+      error "$design: no load read for output $port"
+    }
+    set limit [format %.2f [expr { [dict get $lib_limits $key] - $inside }]]
+    if { $limit <= 0 } {
+      error "$design: output $port is loaded over its driver's limit inside"
+    }
+    dict set cap_limits $port $limit
+    if { $tightest == "" || $limit < [lindex $tightest 1] } {
+      set tightest [list $port $limit $key]
+    }
+  }
+  set counts [view_pin_limits $::env(ABSTRACT_DIR)/${design}_$view.lib \
+    $::env(ABSTRACT_MAX_TRANSITION) $cap_limits clk]
+  utl::report "$design $view: max_transition $::env(ABSTRACT_MAX_TRANSITION) ps on [lindex $counts 0] inputs,\
+    max_capacitance on [lindex $counts 1] outputs, tightest [lindex $tightest 1] fF at\
+    [lindex $tightest 0] ([lindex $tightest 2])"
+}
+
+# =============================================================================
 # Physical view
 # =============================================================================
 
