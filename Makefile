@@ -14,6 +14,7 @@ include flow/flow.mk
 include checks/function.mk
 include checks/layout.mk
 -include checks/timing.mk
+include eco/eco.mk
 
 .PHONY: help model cases cases-check sim signoff signoff-lane signoff-history signoff-top early ci checks
 

@@ -64,10 +64,36 @@ output carries 5 fF. This is the specification's model at the top, and the
 partitions use the same model for the top's repeaters and wires next to
 their pins.
 
-A partition's timing views for the top are written with no driver on
-``clk``, because ``write_timing_model`` adds the driver's delay to every arc
-of a view. The flow sets ``::writing_views`` to 1 before it reads the SDC
-for that step, and only the clock port then goes undriven.
+A partition's timing views for the top are written from the partition's SDC
+without its ``set_driving_cell`` lines, because ``write_timing_model`` adds
+the driver's delay to every arc of a view. The setup and hold values of a
+view are therefore those of an ideal edge at the pin.
+
+The views carry limits at the partitions' pins, so that the top's repair and
+sign-off judge every pin. Each data input allows 50 ps of slew. Inside the
+lane, a slow edge at the inputs costs setup as the table below gives it,
+read on run 015's final lane with its SS parasitics and the views' SDC, about
+a quarter of a picosecond for each picosecond of slew. At 50 ps the views'
+values therefore hold within about 13 ps at SS, and the partition's own runs,
+which drive the pins with ``BUFx2_ASAP7_75t_L``, saw 16 to 29 ps into 5 to
+10 fF.
+
+===================  ==============================
+Input slew (ps)      Worst setup slack from inputs
+===================  ==============================
+0                    +76.6 ps
+40                   +67.8 ps
+80                   +54.7 ps
+160                  +30.0 ps
+320                  \-2.1 ps
+===================  ==============================
+
+Each output allows the load that its driving cell inside the partition can
+still take, that cell's Liberty ``max_capacitance`` less the pins and wire
+that it drives inside: at least 84.5 fF in the lane and 91.8 fF in the
+history. The top's SDC holds every other pin to 320 ps
+(``set_max_transition``), the library's own limit, which also bounds the
+edges that the partitions' outputs drive.
 
 4. Top-level port budgets
 =========================

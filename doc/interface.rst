@@ -368,3 +368,144 @@ First cycle after the fabric reset  a transfer whose address phase is sampled wh
                                     edges after ``hrst_n`` rises), and it then completes with the
                                     outcome it would have had on an idle slave
 ==================================  =================================================================
+
+7. ECO revision
+===============
+
+The ECO revision adds the saturation record of ECO 2 (section 10.3 of
+*Cloquet-PEC dose compensator: specification*) to the ports of the history
+and to the register file. Everything else in sections 1 to 6 holds for both
+revisions, and the base revision has none of the additions below.
+
+7.1 History status ports
+------------------------
+
+The two new ports of ``pec_history`` are listed in the table below. They take
+the twelve reserved pin slots in the middle of the south edge, and the top
+connects them to its ``hclk`` crossing.
+
+=====================  ===  =====  =====  ============================================
+Port                   Dir  Width  Edge   Function
+=====================  ===  =====  =====  ============================================
+``status_saturated``   out  1      S      flag of the saturation record
+``status_tile``        out  11     S      tile index {lane, tile row, tile column} of
+                                          the first saturated tile, 0 while the flag
+                                          is 0
+=====================  ===  =====  =====  ============================================
+
+Both ports are on ``clk`` and come from registers. They change together, in
+one cycle, and hold their values until a clear or a core reset returns both
+to 0.
+
+7.2 Register SATURATION
+-----------------------
+
+The ECO revision maps one read-only register at address 0x14. The words from
+0x00 to 0x1C hold the identification, status and command registers, and
+0x14 is the first free word among them, so the configuration and table
+registers keep their addresses. The fields are given in the table below.
+
+=======  ==========  ==========================================================  =====
+Bits     Field       Meaning                                                     Reset
+=======  ==========  ==========================================================  =====
+[0]      saturated   a tile has saturated since the last clear or core reset     0
+[19:16]  column      tile column of the first saturated tile                     0
+[24:20]  row         tile row of the first saturated tile                        0
+[26:25]  lane        lane of the first saturated tile                            0
+=======  ==========  ==========================================================  =====
+
+Bits [26:16] together hold the 11-bit tile index, and they read 0 while
+saturated is 0. Unused bits read 0. The reset values are those after a core
+reset, and a fabric reset alone does not change the register (section 7.4).
+
+A read of SATURATION gets OKAY with no wait state, also while the core is in
+reset, because it reads the register's copy in ``hclk``. A write gets ERROR
+and has no effect, as a write to ID or STATUS does. Every other rule of
+sections 3.1 to 3.3 is unchanged.
+
+7.3 Crossing
+------------
+
+The record crosses from ``clk`` to ``hclk`` as listed in the table below, in
+addition to the crossings of section 5.
+
+====================  ==========  ==============  ==========================================
+Signal                From        Scheme          Note
+====================  ==========  ==============  ==========================================
+saturation flag       clk         level, sync     ``status_saturated`` through ``pec_sync``
+saturation tile       clk         qualified       ``status_tile``, stable while the flag is
+                                                  1, captured by the synchronized flag
+====================  ==========  ==============  ==========================================
+
+The register's copy follows the synchronized flag by the rules below.
+
+* In the cycle in which the synchronized flag is first seen at 1, the copy
+  loads the flag and the tile index together. The history holds the index
+  from the cycle in which it sets the flag, so the index has been stable for
+  at least two ``hclk`` edges when it is loaded.
+* While the synchronized flag is 0, the copy is 0.
+* While STATUS would read core_reset 1, the copy is held at 0 and a read
+  returns 0.
+* The copy has no fabric reset.
+
+A saturation is shown by the end of its job. Once STATUS reads busy 0 after
+the START of the job in which a tile saturated, SATURATION reads the flag
+and that tile. The job's acknowledge leaves the core only after the pass's
+last decay is written, which is well after the saturating add, and it
+crosses through a synchronizer of the same depth as the flag. Likewise, once
+STATUS reads busy 0 after a CLEAR, SATURATION reads 0, because the history
+clears the record when it takes the clear command, at least 128 cycles
+before it reports the clear done.
+
+7.4 Resets
+----------
+
+The effect of each reset on the saturation record and on SATURATION is
+given in the table below.
+
+==================================  =================================================================
+Event                               Outcome
+==================================  =================================================================
+Power-on, both resets low           SATURATION reads 0 once the slave's own reset has ended
+Core reset alone, in mid-job or     the history clears the record; SATURATION reads 0 from the
+idle                                cycle in which STATUS reads core_reset 1, and it stays 0 until a
+                                    tile saturates after the next clear
+First cycle after the core reset    a read of SATURATION whose address phase is sampled at the
+                                    first ``hclk`` edge after ``rst_n`` rises gets OKAY with no wait
+                                    state and returns 0
+Fabric reset alone, in mid-job or   the record and the copy are unchanged, and a saturation while
+idle                                ``hrst_n`` is low is captured as usual
+First cycle after the fabric reset  a read of SATURATION whose address phase is sampled while the
+                                    slave's own reset is active waits until that reset ends, as
+                                    every transfer does (section 6), and then returns the record as
+                                    it stands, the same value as before the fabric reset unless a
+                                    tile saturated meanwhile
+==================================  =================================================================
+
+7.5 Requests that meet on the record
+------------------------------------
+
+The outcomes of requests that meet on the saturation record are given in the
+table below.
+
+=====================================================  ===========================================
+Case                                                   Outcome
+=====================================================  ===========================================
+Read of SATURATION while the flag crosses to ``hclk``  the order is free: the read returns 0, or
+                                                       the flag with the new tile index, never the
+                                                       flag with another index
+Reads after a read that returned the flag              the same value, until a clear or a core
+                                                       reset
+Saturations in two or more lanes on one stream beat    the lowest lane's tile is recorded
+(one cycle)
+A saturation after the first                           no change
+Decay, a new pass, START                               no change
+CLEAR against a saturation                             cannot meet: CLEAR is refused while a job
+                                                       runs, and in the history a clear wins
+Read of SATURATION while a CLEAR is pending            the order is free: the old value or 0, and
+                                                       0 once STATUS reads busy 0
+Core reset against a saturation                        the record is 0 after the reset
+Fabric reset against a saturation                      the saturation is kept and shown once the
+                                                       slave's reset has ended
+Write to SATURATION                                    ERROR, no effect
+=====================================================  ===========================================

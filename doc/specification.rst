@@ -553,3 +553,153 @@ pins would otherwise cut the supply straps short of the outer rails. The
 top's core is
 2.16 um inside its die, and its channels between blocks are 11.664 um
 between lanes and 11.958 um below the history.
+
+10. ECO revision
+================
+
+10.1 Revisions
+--------------
+
+The block is delivered in two revisions. The base revision is the one
+specified in sections 1 to 9, and it is the default everywhere. The ECO
+revision adds two functional changes to it, made on the routed database
+after netlist freeze. They are listed in the table below.
+
+======  =========================================================  ==============================
+Change  Function                                                   Levels
+======  =========================================================  ==============================
+ECO 1   apply rounds the shift half up and saturates at full dose  ``pec_lane``
+ECO 2   saturation record of the history, read over AHB-Lite       ``pec_history``, ``pec_top``
+======  =========================================================  ==============================
+
+Everything that this section does not change stays as specified for the
+base revision. The reference model implements the ECO revision when its
+``eco`` option is set, and the base revision otherwise.
+
+10.2 Apply with rounding (ECO 1)
+--------------------------------
+
+In the ECO revision an edge pixel p with the selected shift s becomes
+
+    r = floor((s + 4) / 8) = (s >>> 3) + s[2]
+
+    q = min(31, max(0, p + r))
+
+in all eight pixel slots of every lane. A shift whose fraction is one half
+or more (s[2:0] of 4 to 7) rounds up, towards plus infinity, for both signs.
+The rounded shift r lies in -16 to 16, one value more than the base
+revision's -16 to 15, so r needs six signed bits and p + r seven. A shift of
+124 to 127 must give r = 16 and never wrap to a negative value. Pixels that
+are not edges are unchanged, as in the base revision. The dose of a group
+is the sum of its corrected pixels (section 3.5), so ECO 1 also changes the
+heat and the levels that follow from it.
+
+The rounding needs bit 2 of each selected entry. The base netlist does not
+carry that bit beyond the entry select, so ECO 1 adds it to each of the
+eight selects of a lane.
+
+The rounded shift at each fraction value is given in the table below, for a
+positive and a negative shift, beside the base revision's truncated shift.
+
+========  ============  ==========  ===========  ========  ============  ==========  ===========
+s         s / 8         Base        ECO r        s         s / 8         Base        ECO r
+========  ============  ==========  ===========  ========  ============  ==========  ===========
+8         1.0           1           1            -8        -1.0          -1          -1
+9         1.125         1           1            -7        -0.875        -1          -1
+10        1.25          1           1            -6        -0.75         -1          -1
+11        1.375         1           1            -5        -0.625        -1          -1
+12        1.5           1           2            -4        -0.5          -1          0
+13        1.625         1           2            -3        -0.375        -1          0
+14        1.75          1           2            -2        -0.25         -1          0
+15        1.875         1           2            -1        -0.125        -1          0
+124       15.5          15          16           -124      -15.5         -16         -15
+127       15.875        15          16           -128      -16.0         -16         -16
+========  ============  ==========  ===========  ========  ============  ==========  ===========
+
+Examples of the corrected pixel, with the clamps at 0 and 31, are given in
+the table below.
+
+=====  =====  =========  ========
+p      s      Base q     ECO q
+=====  =====  =========  ========
+20     12     21         22
+20     -4     19         20
+1      -4     0          1
+1      -12    0          0
+2      -28    0          0
+15     127    30         31
+16     127    31         31
+31     4      31         31
+0      -128   0          0
+16     -124   0          1
+=====  =====  =========  ========
+
+10.3 Saturation record (ECO 2)
+------------------------------
+
+In the ECO revision the history keeps a saturation record, which is a flag
+and an 11-bit tile index (section 3.6). A dose saturates its tile when the
+true sum of the tile's heat and the dose exceeds 65,535. The true sum is
+the 17-bit sum that the accumulate forms before it saturates at 65,535
+(section 3.6), so a dose of 0 never saturates and any dose above 0 into a
+tile at 65,535 does.
+
+The first saturating dose sets the flag and records the index of its tile.
+Later saturations change neither the flag nor the index, and decay,
+later passes and later jobs keep both. The record is cleared to flag 0 and
+index 0 in two cases:
+
+* A history clear, from the cycle in which the history takes the clear
+  command (``seq_clear``), before any tile is written.
+* A core reset.
+
+Heat is undefined after a core reset until the next clear (section 3.10).
+A job that runs on undefined heat leaves the record undefined as well.
+
+First is the order in which the adds take place. The four lanes take each
+stream beat in the same cycle, and every lane has the same latency from a
+beat to the add of its dose, so the doses of one stream beat are added in
+one cycle, one in each channel. The order of saturating doses is therefore
+the following:
+
+* Of doses of different jobs, passes or rows, the earlier one is first.
+* Within a row, the dose of the earlier stream beat is first. Odd lanes send
+  their rows from east to west, so in an odd lane the tile of tile column 15
+  is reached first.
+* Doses of one stream beat in different lanes saturate in the same cycle,
+  and the one of the lowest lane is first.
+
+A group's dose is added as one value, and the two groups of a tile in a row
+are added one after the other in stream order. The record does not depend
+on the bypass, on gaps in ``pix_in_valid`` or on ``pix_out_ready``.
+
+The history presents the record on two new output ports,
+``status_saturated`` and ``status_tile``, in the twelve reserved pin slots
+of its south edge. The top carries the record into the ``hclk`` domain and
+shows it in the read-only register SATURATION. The ports, the register, its
+crossing, its behaviour across each reset and the order of events that meet
+on it are specified in section 7 of *Cloquet-PEC dose compensator:
+interface*.
+
+10.4 Requests that meet in the history
+--------------------------------------
+
+A clear and a saturating add cannot meet at the top ports, because CLEAR is
+refused while a job runs and a job completes only after its last dose has
+been added. The history still orders them, and the clear wins. A saturating
+add in the cycle in which the history takes a clear command leaves the
+record at 0. A core reset in any cycle leaves the record at 0, because it
+also empties the accumulate pipeline.
+
+Saturations of the same stream beat in two or more channels take the lowest
+lane's tile. Two saturating doses of one channel come from different beats,
+so they never meet in one cycle.
+
+10.5 Verification of the ECO revision
+-------------------------------------
+
+The ECO revision has its own cases, written from the reference model with
+its ``eco`` option, and the same testbench runs with the revision's
+testbench change applied. The base revision never runs the ECO cases. The
+cases, the testbench change and the runs are described in section 10 of
+*Cloquet-PEC dose compensator: verification*.

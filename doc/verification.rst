@@ -528,3 +528,152 @@ before its deadline, and the table assumes a read at the deadline. The
 forwarding of a dose to a tap read in its add-stage cycle is read from the
 RTL and was not exercised by these runs. The throughput figure exceeds the
 bound only because the clock is 0.941 ns against 1/1.0625 GHz.
+
+10. ECO revision
+================
+
+10.1 Cases and runs
+-------------------
+
+The ECO revision is verified with the same testbench, changed by the patch
+``eco/tb/pec_tb.patch``, which ``make eco-sources`` applies to the copy of
+the sources. The changed testbench reads its cases from ``tests/cases/eco/``
+and runs the same twelve runs with the same plusargs, so the revision's
+design file needs no run list of its own.
+
+``model/gen_cases.py`` writes both case sets in one run. Every base case is
+written again into ``tests/cases/eco/`` from the same seed and stimulus,
+with the expected pixels and register reads of the model's ``eco`` option.
+The base testbench never reads ``tests/cases/eco/``, so the ECO cases are
+not run on the base revision, and the base cases are not run on the ECO
+revision. Two ECO cases end with the revision's directed jobs, as listed in
+the table below.
+
+===============  ==================================================================
+ECO case         Directed jobs after the base jobs
+===============  ==================================================================
+``edges``        four jobs of ECO 1 with every pixel an edge, each with 32 of the
+                 128 shifts -128 to -113, -48 to 47 and 112 to 127 at level 0
+``saturation``   the saturation record through a clear, a tie of three lanes, a
+                 fabric reset and a core reset in mid-job, and idle resets with a
+                 read in their first cycle
+===============  ==================================================================
+
+The twelve ECO runs take about 9 s together on the build machine.
+
+10.2 Testbench change
+---------------------
+
+The patch maps SATURATION at 0x14 in the directed checks, so step 1 reads
+it as 0 and a write to it must get ERROR, and step 8 adds a read of
+SATURATION in the first cycle after a fabric reset, which must return 0. It
+adds the case commands in the table below.
+
+=========================================  ==============================================================
+Command                                    Action
+=========================================  ==============================================================
+``saturation BEFORE AFTER``                The next run polls SATURATION (section 10.3). BEFORE and
+                                           AFTER are the register's values before and after the job,
+                                           in hexadecimal. The generator writes one before every ECO
+                                           run.
+``core_reset_read ADDR DATA MASK RESP``    With the block idle, ``rst_n`` is held low for 16 ``clk``
+                                           cycles, and a read of ADDR has its address phase at the
+                                           first ``hclk`` edge after ``rst_n`` rises. It is checked as
+                                           ``read``, and the run goes on once STATUS reads busy,
+                                           pending and core_reset at 0.
+``fabric_reset_read ADDR DATA MASK RESP``  With the block idle, ``hrst_n`` is held low for 6 ``hclk``
+                                           cycles, and a read of ADDR has its address phase at the
+                                           first ``hclk`` edge after ``hrst_n`` rises. It must wait at
+                                           least one cycle and is then checked as ``read``.
+=========================================  ==============================================================
+
+10.3 Saturation checks
+----------------------
+
+During a run that follows a ``saturation`` command, the back-to-back status
+polls of section 4.3 read STATUS and SATURATION in turn. The checks on
+SATURATION are listed in the table below.
+
+===================  ================================================================
+When                 Rule
+===================  ================================================================
+During the job       Every read returns BEFORE or AFTER, and never BEFORE again once
+                     AFTER has been read.
+After the job        Once STATUS reads busy 0, SATURATION reads AFTER.
+Core reset in a run  A read that crosses the reset may also return 0. A read right
+                     after the START of section 4.5, and another once STATUS reads
+                     core_reset 0, must return 0.
+Fabric reset         The rules for the job hold across it.
+===================  ================================================================
+
+Each run prints how many polls returned BEFORE and how many AFTER.
+
+10.4 Coverage of the revision
+-----------------------------
+
+The requests of the revision are covered as listed in the table below. The
+figures come from the generator's notes and from the runs on the patched
+sources.
+
+=====================================  ================================================================
+Item                                   Coverage
+=====================================  ================================================================
+Every fraction value of the shift,     ``edges``: each of the 128 shifts in at least 32 edge pixels of
+both signs, halves at 4 and -4 to      every lane and slot
+124 and -124
+Clamp at 0 and 31, and r = 16          ``edges``: at least 709, 661 and 98 pixels of every lane and slot
+Other rounding rules                   ``edges``: truncation, a wrapped s + 4, halves rounded down and
+                                       halves rounded away from 0 change at least 3,173, 223, 759 and
+                                       363 pixels of every lane and slot
+Tile saturating mid-pass               ``saturation``: row 36 of pass 8 in the tie job, and the base
+                                       job's own first saturation
+Lanes saturating in one cycle          ``saturation``: lanes 1, 2 and 3 on beat 4 of one row, lane 1
+                                       recorded, and lane 0 two beats later
+Flag held across passes and decay      ``saturation``: the base job and the tie job, whose last pass
+                                       saturates another tile first
+Cleared by CLEAR and by core reset     ``saturation``: a clear after the base job, an idle core reset,
+                                       and a core reset in mid-job 200 beats after a saturation
+Read in the first cycle after each     ``core_reset_read`` and ``fabric_reset_read`` in
+reset                                  ``saturation``, directed step 8 in every run
+Read while the flag crosses            the polls of every ``saturation`` run, for example 3,321 reads
+                                       of 0 and 554 of the record in the tie job
+Fabric reset in mid-job                ``saturation``: 600 beats into the tie job's last pass
+=====================================  ================================================================
+
+A clear cannot meet a saturation at the ports, so the history's rule for that
+case is not exercised. SATURATION is not read while a clear is pending,
+because either value is allowed. The order of saturations within one cycle
+is reached through the stream order, because every lane takes a beat in the
+same cycle.
+
+10.5 Coverage and mutants
+-------------------------
+
+Coverage and mutants were run once on the patched sources, with a sign-off
+configuration that differs from the top's only in its design file. Coverage
+passes with 99.8% of lines and 98.8% of branches. The mutants catch 18 of
+20 in control logic, which passes, and 23 of 30 over all modules, which
+misses the bar of 26. Three survivors of the full draw and both of the
+control draw are those of section 8, and the other four are listed in the
+table below. None of the four is known to reach an output, but the sign-off
+did not prove it, because the design is too large for its analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no run fails
+   * - ``u_lane1.u_window.u_low_far``: hold path of the macro model's read
+       register, bit 6 stuck at 0
+     - The mutant changes the read data only in cycles without a read, and
+       no run fails with it. It was not probed further.
+   * - ``channel[1]`` request: north tile row clamp stuck
+     - With TAPS = 3 the N tap is not built, so the north tile row is not
+       used.
+   * - ``u_lane2.u_select``: bit 1 of the selected shift inverted
+     - Neither revision uses bits 1 and 0 of the shift.
+   * - ``u_lane0.u_table`` macro model: chip enable stuck at 1 in the write
+       condition
+     - The wrapper raises the chip enable with every write enable, so the
+       write condition is the write enable alone in both cases.

@@ -159,10 +159,18 @@ def density_bins(image, thresholds):
     return bins
 
 
-def apply_shift(pixels, shifts, edge):
+# rounded shift of the ECO revision, -16 to 16
+
+def round_shift(shifts):
+    shifts = np.asarray(shifts, dtype=np.int32)
+    return (shifts >> 3) + (shifts >> 2 & 1)
+
+
+def apply_shift(pixels, shifts, edge, eco=False):
     pixels = np.asarray(pixels, dtype=np.int32)
     shifts = np.asarray(shifts, dtype=np.int32)
-    corrected = np.clip(pixels + (shifts >> 3), 0, PIXEL_MAX)
+    whole = round_shift(shifts) if eco else shifts >> 3
+    corrected = np.clip(pixels + whole, 0, PIXEL_MAX)
     return np.where(edge, corrected, pixels)
 
 
@@ -181,11 +189,14 @@ def table_words(entries):
 # =============================================================================
 
 class PecModel:
-    def __init__(self, taps=TAPS):
+    def __init__(self, taps=TAPS, eco=False):
         self.taps = taps
+        self.eco = eco
         self.tables = np.zeros((LANES, LEVELS, ENTRIES), dtype=np.int8)
         self.table_valid = np.zeros((LANES, LEVELS), dtype=bool)
         self.heat = None
+        self.saturated = False
+        self.saturated_tile = 0
 
     # table and heat commands
 
@@ -198,9 +209,43 @@ class PecModel:
 
     def clear(self):
         self.heat = np.zeros((LANES, TILE_ROWS, TILE_COLUMNS), dtype=np.int64)
+        self.clear_record()
 
     def core_reset(self):
         self.heat = None
+        self.clear_record()
+
+    # saturation record of the ECO revision
+
+    def clear_record(self):
+        self.saturated = False
+        self.saturated_tile = 0
+
+    # Doses are added group by group in stream order, and the lanes of one
+    # beat in lane order, so the first crossing found is the one recorded.
+    def record_saturation(self, row, group_doses, trace=None):
+        tile_row = row // TILE
+        heat = self.heat[:, tile_row, :]
+        tile_doses = group_doses.reshape(LANES, TILE_COLUMNS, 2).sum(axis=2)
+        if not (heat + tile_doses > HEAT_MAX).any():
+            return
+        running = heat.copy()
+        for beat in range(GROUPS):
+            for lane in range(LANES):
+                group = beat if lane % 2 == 0 else GROUPS - 1 - beat
+                column = group // 2
+                total = running[lane, column] + group_doses[lane, group]
+                if total > HEAT_MAX:
+                    tile = lane << 9 | tile_row << 4 | column
+                    if trace is not None:
+                        trace.saturation(row, beat, lane, tile)
+                    if not self.saturated:
+                        self.saturated = True
+                        self.saturated_tile = tile
+                running[lane, column] = min(total, HEAT_MAX)
+
+    def apply(self, pixels, shifts, edge):
+        return apply_shift(pixels, shifts, edge, self.eco)
 
     # level of every tile of one tile row, shape (4, 16)
 
@@ -258,11 +303,13 @@ class PecModel:
                                  f"{pixel_levels[lane, column]} at row {row}")
 
             shifts = self.tables[lanes, pixel_levels, entry[row]]
-            output[row] = apply_shift(pixels[row], shifts, edge[row])
+            output[row] = self.apply(pixels[row], shifts, edge[row])
 
             group_doses = output[row].reshape(LANES, GROUPS, GROUP).sum(axis=2)
             tile_doses = group_doses.reshape(LANES, TILE_COLUMNS, 2).sum(axis=2)
 
+            if self.eco:
+                self.record_saturation(row, group_doses, trace)
             self.accumulate(config, tile_row, tile_doses)
             if trace is not None:
                 trace.record(row, levels, pixel_levels, edge[row], tile_doses, self.heat)
@@ -299,9 +346,13 @@ class Trace:
         self.doses = []
         self.heat_peak = 0
         self.pass_index = 0
+        self.saturations = []
 
     def start_pass(self, pass_index):
         self.pass_index = pass_index
+
+    def saturation(self, row, beat, lane, tile):
+        self.saturations.append((self.pass_index, row, beat, lane, tile))
 
     def record(self, row, levels, pixel_levels, edge, tile_doses, heat):
         self.levels.append((self.pass_index, row, levels.copy()))
@@ -317,20 +368,24 @@ class Trace:
 
 ID_VALUE = 0x50454301
 
-ADDRESS_ID      = 0x00
-ADDRESS_STATUS  = 0x04
-ADDRESS_START   = 0x08
-ADDRESS_CLEAR   = 0x0C
-ADDRESS_COMMIT  = 0x10
-ADDRESS_ROWS    = 0x20
-ADDRESS_PASSES  = 0x24
-ADDRESS_EDGE    = 0x28
-ADDRESS_SHIFTS  = 0x2C
-ADDRESS_DENSITY = 0x30
-ADDRESS_WEIGHT  = 0x50
-ADDRESS_TABLE   = 0x60
+ADDRESS_ID         = 0x00
+ADDRESS_STATUS     = 0x04
+ADDRESS_START      = 0x08
+ADDRESS_CLEAR      = 0x0C
+ADDRESS_COMMIT     = 0x10
+ADDRESS_SATURATION = 0x14
+ADDRESS_ROWS       = 0x20
+ADDRESS_PASSES     = 0x24
+ADDRESS_EDGE       = 0x28
+ADDRESS_SHIFTS     = 0x2C
+ADDRESS_DENSITY    = 0x30
+ADDRESS_WEIGHT     = 0x50
+ADDRESS_TABLE      = 0x60
 
 COMMANDS = (ADDRESS_START, ADDRESS_CLEAR, ADDRESS_COMMIT)
+
+# SATURATION fields of the ECO revision
+SATURATION_TILE_SHIFT = 16
 
 OKAY  = "OKAY"
 ERROR = "ERROR"
@@ -369,8 +424,9 @@ def register_map(taps=TAPS):
 
 class PecBlock:
 
-    def __init__(self, taps=TAPS):
-        self.core = PecModel(taps)
+    def __init__(self, taps=TAPS, eco=False):
+        self.eco = eco
+        self.core = PecModel(taps, eco)
         self.registers = register_map(taps)
         self.passes_done = None
 
@@ -417,14 +473,26 @@ class PecBlock:
     # AHB-Lite accesses
     # The caller passes busy when it knows a command is still in flight.
 
+    def read_only(self):
+        addresses = (ADDRESS_ID, ADDRESS_STATUS)
+        return addresses + (ADDRESS_SATURATION,) if self.eco else addresses
+
     def mapped(self, address):
-        return address in self.registers or address in (ADDRESS_ID, ADDRESS_STATUS) + COMMANDS
+        return address in self.registers or address in self.read_only() + COMMANDS
+
+    def saturation(self):
+        core = self.core
+        if not core.saturated:
+            return 0
+        return 1 | core.saturated_tile << SATURATION_TILE_SHIFT
 
     def read(self, address, busy=False):
         if not self.mapped(address):
             return 0, 0, ERROR
         if address == ADDRESS_ID:
             return ID_VALUE, 0xFFFFFFFF, OKAY
+        if address == ADDRESS_SATURATION:
+            return self.saturation(), 0xFFFFFFFF, OKAY
         if address == ADDRESS_STATUS:
             return self.status(busy) + (OKAY,)
         if address in COMMANDS:
@@ -445,7 +513,7 @@ class PecBlock:
 
     def write(self, address, data, busy=False):
         data &= 0xFFFFFFFF
-        if not self.mapped(address) or address in (ADDRESS_ID, ADDRESS_STATUS):
+        if not self.mapped(address) or address in self.read_only():
             return ERROR
         if busy:
             return ERROR

@@ -284,6 +284,135 @@ def test_register_rules():
     assert block.write(0x28, 5, busy=True) == pec.ERROR and block.read(0x28)[0] == 32
 
 
+# =============================================================================
+# ECO revision
+# =============================================================================
+
+def test_round_shift_fractions():
+    shifts = [8, 9, 10, 11, 12, 13, 14, 15, -8, -7, -6, -5, -4, -3, -2, -1,
+              124, 127, -124, -128]
+    rounded = [1, 1, 1, 1, 2, 2, 2, 2, -1, -1, -1, -1, 0, 0, 0, 0, 16, 16, -15, -16]
+    assert list(pec.round_shift(shifts)) == rounded
+
+
+def test_round_shift_range():
+    shifts = np.arange(-128, 128)
+    rounded = pec.round_shift(shifts)
+    assert list(rounded) == [(s + 4) // 8 for s in range(-128, 128)]
+    assert rounded.min() == -16 and rounded.max() == 16
+    # the two revisions differ exactly where bit 2 of the shift is set
+    assert ((rounded != shifts >> 3) == ((shifts & 4) != 0)).all()
+
+
+def test_apply_rounding():
+    pixels = [20, 20, 1, 1, 2, 15, 16, 31, 0, 16, 9]
+    shifts = [12, -4, -4, -12, -28, 127, 127, 4, -128, -124, 12]
+    edge = [True] * 10 + [False]
+    assert list(pec.apply_shift(pixels, shifts, edge)) == [21, 19, 0, 0, 0, 30, 31, 31, 0, 0, 9]
+    assert list(pec.apply_shift(pixels, shifts, edge, eco=True)) == [22, 20, 1, 0, 0, 31, 31, 31, 0, 1, 9]
+
+
+def record_probe():
+    model = pec.PecModel(taps=5, eco=True)
+    model.clear()
+    config = pec.Config(rows=64, edge=127, weights=(0,) * 9, decay_shift=3)
+    return model, config
+
+
+def full_tile(image, lane, tile_row, tile_column, rows=16):
+    top, left = 16 * tile_row, 256 * lane + 16 * tile_column
+    image[top:top + rows, left:left + 16] = 31
+
+
+def test_record_follows_stream_order():
+    model, config = record_probe()
+    # lane 0, tile column 0: groups 0 and 1 at beats 0 and 1, crosses at beat 1
+    # lane 1, tile column 15: groups 31 and 30 at beats 0 and 1, crosses at beat 0
+    model.heat[0, 0, 0] = 65200
+    model.heat[1, 0, 15] = 65400
+    image = field(64)
+    full_tile(image, 0, 0, 0, rows=1)
+    full_tile(image, 1, 0, 15, rows=1)
+    trace = pec.Trace()
+    model.run_pass(config, image, trace)
+    assert model.saturated and model.saturated_tile == 1 << 9 | 15
+    # a full tile saturates again with every dose
+    assert trace.saturations == [(0, 0, 0, 1, 0x20F), (0, 0, 1, 0, 0x000), (0, 0, 1, 1, 0x20F)]
+
+
+def test_record_lower_lane_wins_a_beat():
+    model, config = record_probe()
+    # lane 2 column 2 (groups 4, 5) and lane 3 column 13 (groups 27, 26) share beats 4 and 5
+    model.heat[2, 1, 2] = 65400
+    model.heat[3, 1, 13] = 65400
+    model.heat[0, 1, 3] = 65400
+    image = field(64)
+    for lane, column in ((2, 2), (3, 13), (0, 3)):
+        full_tile(image, lane, 1, column, rows=1)
+    trace = pec.Trace()
+    model.run_pass(config, image, trace)
+    assert model.saturated_tile == 2 << 9 | 1 << 4 | 2
+    assert [entry[2:4] for entry in trace.saturations] == [(4, 2), (4, 3), (5, 2), (5, 3), (6, 0), (7, 0)]
+
+
+def test_record_is_sticky():
+    model, config = record_probe()
+    model.heat[3, 2, 4] = 65535
+    image = field(64)
+    image[32, 768 + 64] = 1
+    model.run_pass(config, image)
+    first = model.saturated_tile
+    assert model.saturated and first == 3 << 9 | 2 << 4 | 4
+    # decay, a later saturation and a new pass keep the record
+    assert model.heat[3, 2, 4] < 65535
+    model.heat[0, 0, 0] = 65535
+    image = field(64)
+    full_tile(image, 0, 0, 0)
+    model.run_pass(config, image)
+    assert model.saturated_tile == first
+    model.clear()
+    assert not model.saturated and model.saturated_tile == 0
+    model.saturated, model.saturated_tile = True, 5
+    model.core_reset()
+    assert not model.saturated and model.saturated_tile == 0
+
+
+def test_record_needs_a_true_sum_above_limit():
+    model, config = record_probe()
+    # a dose of 0 into a full tile, and a sum of exactly 65,535
+    model.heat[0, 0, 0] = 65535
+    model.heat[0, 0, 1] = 65535 - 248
+    image = field(64)
+    image[0, 16:24] = 31
+    model.run_pass(config, image)
+    assert not model.saturated
+    assert model.heat[0, 0, 1] == 65535 - (65535 >> 3)
+
+
+def test_base_keeps_no_record():
+    model = pec.PecModel(taps=5)
+    model.clear()
+    config = pec.Config(rows=64, edge=127, weights=(0,) * 9)
+    model.heat[0, 0, 0] = 65535
+    image = field(64)
+    full_tile(image, 0, 0, 0)
+    model.run_pass(config, image)
+    assert not model.saturated
+
+
+def test_saturation_register():
+    base = pec.PecBlock()
+    assert base.read(0x14)[2] == pec.ERROR and base.write(0x14, 0) == pec.ERROR
+    block = pec.PecBlock(eco=True)
+    assert block.read(0x14) == (0, 0xFFFFFFFF, pec.OKAY)
+    block.core.saturated, block.core.saturated_tile = True, 0x5A7
+    assert block.read(0x14)[0] == 0x05A70001
+    assert block.write(0x14, 0) == pec.ERROR and block.read(0x14)[0] == 0x05A70001
+    block.fabric_reset()
+    assert block.read(0x14)[0] == 0x05A70001
+    assert block.write(0x0C, 0) == pec.OKAY and block.read(0x14)[0] == 0
+
+
 def main():
     tests = [(name, item) for name, item in sorted(globals().items())
              if name.startswith("test_") and callable(item)]
