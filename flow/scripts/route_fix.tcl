@@ -78,14 +78,14 @@ set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string first / $name] >= 0 && [lsearch -exact $modules [lindex [split $name /] 0]] < 0 } {
-    $inst rename [string map {/ _} $name]
+    $inst rename [string map {\\/ _ / _} $name]
     incr renamed
   }
 }
 foreach net [$block getNets] {
   set name [$net getName]
   if { [string first / $name] >= 0 && [lsearch -exact $modules [lindex [split $name /] 0]] < 0 } {
-    $net rename [string map {/ _} $name]
+    $net rename [string map {\\/ _ / _} $name]
     incr renamed
   }
 }
