@@ -15,6 +15,7 @@ include checks/function.mk
 include checks/layout.mk
 -include checks/timing.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 .PHONY: help model cases cases-check sim signoff signoff-lane signoff-history signoff-top early ci checks
 

@@ -1,0 +1,436 @@
+===============================================
+Cloquet-PEC dose compensator: integration notes
+===============================================
+
+1. Block
+========
+
+``pec_top`` is delivered to the blanker data chip as a hard block, and the
+chip places eight copies of it, one for each feed of the beam array. A copy
+holds four lane partitions (``pec_lane``) and one history partition
+(``pec_history``), which contain the 24 memory macros. The partitions'
+layout is merged into the block's GDS. The block is built in the ASAP7 kit
+and closed at a core clock period of 0.941 ns.
+
+The block is delivered in a base revision and an ECO revision. Both have the
+same outline, top-level ports and constraints. The ECO revision rounds the
+shift in the lane's apply stage and adds the saturation record of the
+history, read in the register SATURATION, as given in section 10 of
+*Cloquet-PEC dose compensator: specification*.
+
+The sign-off state of each level is given in the table below. A level is
+signed off only by a SIGNOFF PASS of the ``signoff`` command.
+
+===============  ========  =============================================  ========
+Level            Revision  Sign-off                                       Run
+===============  ========  =============================================  ========
+``pec_lane``     base      SIGNOFF PASS                                   015
+``pec_history``  base      SIGNOFF PASS                                   015
+``pec_top``      base      SIGNOFF OPEN, not signed off (section 10)      015
+all levels       ECO       not built, not signed off                      \-
+===============  ========  =============================================  ========
+
+2. Instantiation
+================
+
+The block is instantiated as the module ``pec_top`` with the ports below.
+In the netlist the partitions are cells ``pec_lane`` and ``pec_history``,
+whose netlists are delivered beside it (section 9).
+
+.. code-block:: systemverilog
+
+   pec_top u_pec (
+     .clk           (core_clk),
+     .rst_n         (core_rst_n),
+     .hclk          (fabric_clk),
+     .hrst_n        (fabric_rst_n),
+     .pix_in_valid  (raster_valid),
+     .pix_in_ready  (raster_ready),
+     .pix_in_data   (raster_data),      // [159:0]
+     .pix_out_valid (serial_valid),
+     .pix_out_ready (serial_ready),
+     .pix_out_data  (serial_data),      // [159:0]
+     .ahb_sel       (hsel),
+     .ahb_addr      (haddr[7:0]),
+     .ahb_trans     (htrans),
+     .ahb_write     (hwrite),
+     .ahb_size      (hsize),
+     .ahb_wdata     (hwdata),
+     .ahb_ready     (hready),
+     .ahb_readyout  (hreadyout),
+     .ahb_resp      (hresp),
+     .ahb_rdata     (hrdata),
+     .scan_en       (scan_en),
+     .test_mode     (test_mode),
+     .scan_in       (scan_in),          // [9:0]
+     .scan_out      (scan_out)          // [9:0]
+   );
+
+The function of each port, the stream format and the register map are
+given in sections 1 to 3 of *Cloquet-PEC dose compensator: interface*.
+HRESP is one bit, and HBURST, HPROT and HMASTLOCK have no ports.
+
+The outline is 569.808 x 231.660 um (0.1320 mm2). The LEF states no
+symmetry, and the block was timed, checked and analysed in R0 only. The
+signal pins lie on three edges, and their positions in run 015's database
+are given in the table below. The north edge has no pins.
+
+=======================================================  =====  =====  ===================================
+Ports                                                    Edge   Layer  Position along the edge
+=======================================================  =====  =====  ===================================
+``pix_in_valid``, ``pix_in_ready``, ``pix_in_data``      W      M4     0.6 to 33.9 um from the south end
+``pix_out_valid``, ``pix_out_ready``, ``pix_out_data``   E      M4     0.6 to 33.9 um from the south end
+``scan_in[7:0]``, ``scan_out[7:0]``                      S      M5     10% to 16% of the width
+``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hrst_n``,     S      M5     38% to 62% of the width
+``scan_en``, ``test_mode``, ``scan_in[9:8]``,
+``scan_out[9:8]``
+=======================================================  =====  =====  ===================================
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. All
+signals between them are synchronized inside the block, so the chip needs no
+timing relation between them. The clocks of each mode are given in the
+table below.
+
+=========  ======  ===========  =================  ================
+Clock      Mode    Period (ps)  Setup uncertainty  Hold uncertainty
+=========  ======  ===========  =================  ================
+``clk``    func    941          30 ps              8 ps
+``hclk``   func    2,500        75 ps              8 ps
+``clk``    shift   10,000       30 ps              8 ps
+``hclk``   shift   10,000       75 ps              8 ps
+=========  ======  ===========  =================  ================
+
+The port budgets of section 4 are counted from the mean clock arrival at
+the block's registers, so the chip's clock tree must treat each clock pin
+as a sink with that insertion delay. The mean arrival from each clock pin,
+measured by sign-off on the routed block in run 015, is given in the table
+below. The Liberty views also carry the minimum and maximum clock tree path
+of each clock pin.
+
+=========  ==========  ==========  ==========
+Clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``clk``    481.7 ps    361.4 ps    292.7 ps
+``hclk``   174.2 ps    125.6 ps    98.7 ps
+=========  ==========  ==========  ==========
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core and ``hrst_n`` the AHB-Lite slave. Both are
+active low and may be asserted and released asynchronously, and each must
+be held low for at least 10 ns. Each is synchronized by two flip-flops in
+its own domain, so no flip-flop of the block has an asynchronous reset. The
+constraints bound each reset pin to its first synchronizer stage by one
+period of its clock (941 ps and 2,500 ps). The effect of each reset alone,
+also in mid-job, is given in section 6 of *Cloquet-PEC dose compensator:
+interface*.
+
+In the shift mode ``test_mode`` bypasses both synchronizers, so the tester
+drives the reset fan-out directly from the pins.
+
+4. Port budgets
+===============
+
+The port delays at the top are the specification's limits. They apply in
+both modes, because they describe the neighbouring blocks of the chip. The
+table below gives each budget with the time left inside the block, which is
+the period less the setup uncertainty and the port delay. The minimum delay
+of each port is 0 ps.
+
+====================================  ======  ==========  ===========  ===========
+Ports                                 Clock   Input (ps)  Output (ps)  Left inside
+====================================  ======  ==========  ===========  ===========
+``pix_in_valid``, ``pix_in_data``     clk     380         \-           531 ps
+``pix_in_ready``                      clk     \-          380          531 ps
+``pix_out_ready``                     clk     470         \-           441 ps
+``pix_out_valid``, ``pix_out_data``   clk     \-          470          441 ps
+``ahb_*`` inputs                      hclk    1,100       \-           1,325 ps
+``ahb_readyout``, ``ahb_resp``,       hclk    \-          1,200        1,225 ps
+``ahb_rdata``
+``scan_in[7:0]``, ``scan_out[7:0]``   clk     283         283          \-
+``scan_in[9:8]``, ``scan_out[9:8]``   hclk    750         750          \-
+====================================  ======  ==========  ===========  ===========
+
+The scan ports take 30% of their clock's period, which is 3 ns in the
+shift mode. The inputs are modelled as driven by ``BUFx2_ASAP7_75t_L``,
+the outputs carry 5 fF, and no pin may see more than 320 ps of slew.
+The chip must keep its drivers and loads within this model, because the
+block was closed against it.
+
+All inputs and outputs are registered inside the block, except
+``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``, ``pix_out_valid`` and
+``pix_out_data``, which pass one level of selection logic after their
+registers.
+
+The SDC of each mode (section 9) loads the sign-off command's ``sdc.tcl``
+for its procedure ``at_mean_arrival``, which names the register nearest the
+mean clock arrival as the reference pin of the port delays. A chip flow
+that reads these files needs that procedure, or another reference at
+the arrivals of section 3.1.
+
+The partitions' ports have budgets of 600 ps on each side, counted from the
+partition's mean clock arrival, and their scan ports 3,000 ps in the shift
+mode. These budgets concern only a reuse of the partitions' views.
+
+5. Power
+========
+
+5.1 Supply pins and grid
+------------------------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its
+supply pins are vertical M9 straps, 1.6 um wide, that run over the core
+height. Sign-off counted 26 pin shapes of each net in run 015. The layers of
+the grid are given in the table below, from the top down.
+
+=====  =========================================  ==========  ==========
+Layer  Use                                        Width (um)  Pitch (um)
+=====  =========================================  ==========  ==========
+M9     mesh, supply pins of the block             1.600       21.60
+M8     mesh                                       1.600       21.60
+M7     straps over the whole die                  0.544       10.80
+M6     straps in the top's rows, partition pins   0.288       5.40
+M5     straps in the top's rows and partitions    0.120       5.40
+M1/M2  rails on the rows                          0.018       0.54
+=====  =========================================  ==========  ==========
+
+The M7 straps cross all partitions and land on the partition's M6 supply
+pins, which run horizontally between its two M6 bands. Inside a partition
+the grid continues on M5 straps and M1 and M2 rails, and the macros' M4
+rails are joined to the M5 straps.
+
+Sign-off analysed the static drop with an ideal supply on each M9 pin
+shape, so the chip must feed all M9 straps of both nets. The flow's
+estimate fed the grid from bumps on a square grid of 50 um, each 16 um
+wide. The drop from the chip's supply to the M9 pins is not part of the
+block's budget.
+
+5.2 Drop budget
+---------------
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares and the figures of run 015 are given in the
+table below, in percent of the nominal 0.70 V.
+
+===============  ======  ======================================================
+Level            Share   Run 015
+===============  ======  ======================================================
+``pec_lane``     1.0%    0.88% (sign-off)
+``pec_history``  1.0%    0.69% (sign-off)
+``pec_top``      2.0%    not judged (section 10), 0.74% at the top's cells
+Sum              3.0%    not judged, 0.88% and 0.74% give 1.62%
+===============  ======  ======================================================
+
+The drop of the top's grid at the partitions' supply pins has not been
+measured by any check.
+
+5.3 Power figures
+-----------------
+
+Sign-off's power at TT with the activity of the testbench's sustained
+workload is 54.5 mW for a lane, 48.6 mW for the history and 274.1 mW for
+the block (run 015). The memory macros' part of it comes from their
+typical-only Liberty views. The flow's drop estimate of the placed top takes
+the macros at fixed figures instead: 3 mW for each ``fakeregfile_32x46``,
+8 mW for each ``fakeram7_64x256`` and 5 mW for each ``fakeregfile_128x64``.
+
+6. Layers
+=========
+
+The block takes all nine metal layers over its outline. The use of each
+layer is given in the table below.
+
+=====  ==================================================================
+Layer  Use in the block
+=====  ==================================================================
+M1     supply rails
+M2     signals, supply rails
+M3     signals
+M4     signals, west and east pins
+M5     signals, south pins, supply straps
+M6     signals, supply straps, partition supply pins
+M7     signals and supply straps over the whole die
+M8     supply mesh only
+M9     supply mesh only, supply pins of the block
+=====  ==================================================================
+
+Signals route on M2 to M7 and clocks on M5 to M7. The partitions route on
+M1 to M6 and keep two M6 bands, each a sixth of their height, along their
+north and south edges, where the top's pixel and history buses run. The
+block's LEF blocks M1 to M9 over the whole outline, so the chip can route
+no wire across it.
+
+7. Scan chains
+==============
+
+The block has ten scan chains. Chains 0 to 7 are clocked by ``clk`` and
+run from ``scan_in[k]`` through chain k of ``u_lane0`` to ``u_lane3``, then
+of ``u_history``, then through flip-flops of the top, to ``scan_out[k]``.
+Chains 8 and 9 hold the ``hclk`` flip-flops of the top. No chain mixes
+clocks. The flip-flops of each chain, traced on the final databases of run
+015, are given in the table below.
+
+=====  =====  ==========  ===============  ========  ======
+Chain  Clock  Each lane   ``u_history``    Top       Total
+=====  =====  ==========  ===============  ========  ======
+0      clk    333         395              959       2,686
+1      clk    333         396              960       2,688
+2      clk    333         395              960       2,687
+3      clk    334         396              960       2,692
+4      clk    333         396              959       2,687
+5      clk    333         395              960       2,687
+6      clk    333         396              960       2,688
+7      clk    334         396              960       2,692
+8      hclk   \-          \-               242       242
+9      hclk   \-          \-               242       242
+=====  =====  ==========  ===============  ========  ======
+
+Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at
+100 MHz. ``scan_en`` also opens the clock gates. The scan flip-flops are
+``SDFH`` cells, which have only an inverted output, so each stage inverts
+the data that it shifts, and a bit leaves a chain of odd length inverted.
+
+8. Views and their limits
+=========================
+
+8.1 Abstracts
+-------------
+
+Each level's Liberty view is a timing model written from its routed
+database with its extracted parasitics, one corner a session. The corners
+are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The views
+leave out the items in the table below.
+
+==================================  ==========================================================
+Item                                What the views give instead
+==================================  ==========================================================
+Shift mode                          arcs of the functional mode only
+Driver at an input                  arcs with an ideal edge at the pin, so the chip times
+                                    the driver itself
+Slew dependence of setup and hold   scalar values, although inside a lane each picosecond of
+                                    input slew costs about a quarter of a picosecond of
+                                    setup at SS
+Pin limits of the top               none (the partitions' views limit data inputs to 50 ps
+                                    and outputs to the load that their drivers can still
+                                    take, at least 84.5 fF in the lane and 91.8 fF in the
+                                    history)
+Power                               none
+Antenna data                        none, because the kit's technology LEF has no antenna
+                                    rules and the flow made no antenna repair
+Routing over the block              blocked on M1 to M9 by the top's view, and by a
+                                    partition's view on M1 to M5 and on M6 between its bands
+==================================  ==========================================================
+
+The top's view is written with the partitions' views of the same revision
+and corner in place of their netlists. Flat timing across the levels finds setup and
+hold misses that the views do not show (section 10).
+
+The three SPEF files of a level are sign-off's extraction. The kit's
+extraction rules have one corner, so the three files are identical, and
+the corners differ only in the cells' Liberty. In the top's SPEF of run 015
+two names of a cloned clock gate (``clone_1_u_command/_984_`` and
+``clonenet_1_u_command/_492_``) hold an unescaped hierarchy divider, and a
+SPEF reader leaves those nets without parasitics. The top's Liberty view
+is written from the flow's extraction, which has the same two names.
+
+8.2 Memory macros
+-----------------
+
+The 24 memory macros are models of the kit, with typical-only Liberty views
+and no layout. The consequences for the chip are listed below.
+
+* Timing on the macros' pins uses the typical view at all corners, with a
+  10% derate on the macro cells. Paths through a macro are estimates, in
+  the partitions' sign-off and in the views that rest on it.
+* The macros' cells in the GDS are empty. DRC and LVS were run without
+  their layout, and the chip must merge the real memories' layout.
+* The macros' power rests on the typical view at all corners.
+* Simulation uses the project's behavioural models of the macros, with the
+  macros' pin names (section 5 of *Cloquet-PEC dose compensator:
+  specification*).
+
+9. Hand-off files
+=================
+
+``make handoff`` writes the hand-off of every level into
+``build/handoff/REVISION``, one folder a level, and ``manifest.sha256``
+with the SHA-256 of each file, which ``sha256sum -c manifest.sha256``
+checks from that folder. ``REVISION`` is ``base`` by default, or ``eco``.
+The files of a level are given in the table below. None of them is
+committed.
+
+==========================================  ======================================================
+File                                        Source
+==========================================  ======================================================
+``NAME.gds``                                the flow's final GDS, at the top with the partitions
+                                            merged
+``NAME.v``                                  the flow's final netlist
+``NAME.lef``                                abstract of the routed database
+``NAME_slow.lib``, ``NAME_typical.lib``,    timing model at SS, TT and FF
+``NAME_fast.lib``
+``NAME_slow.spef``, ``NAME_typical.spef``,  sign-off's extraction at SS, TT and FF
+``NAME_fast.spef``
+``NAME.func.sdc``, ``NAME.shift.sdc``       the constraints of each mode
+==========================================  ======================================================
+
+The partitions' LEF and Liberty are written with the script that writes the
+views the top is built from, so they match those views. The run stops with
+a message that names the file when a level has no routed database of the
+revision, or when sign-off's extraction of it is missing or older than the
+database. The ECO revision is read from the flow variant ``eco`` and from
+sign-off's folders ``NAME_eco``. ``HANDOFF_LEVELS`` limits a run to some
+levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
+(2 by default).
+
+10. Open misses
+===============
+
+The top is not signed off. Its sign-off in run 015 ended in SIGNOFF OPEN,
+and the project's checks found misses across the levels. Each open item
+of the sign-off pending list is given in the table below with its figure.
+All figures are from run 015.
+
+==================  =================================================================
+Item                Figure
+==================  =================================================================
+Top slack           Hold -16.0 ps at FF on 5 endpoints (-36.4 ps in all) and -5.6 ps
+                    at TT on 2, from ``u_lane0/hist_dose_tile[6]`` to
+                    ``u_hist_bus/history_dose_tile[6]``, whose capture clock passes
+                    a long-wire buffer of the tree (79 ps at FF). Setup is met
+                    (+28.8 ps at SS).
+Top electrical      Slew over 320 ps on 57 pins at SS, 41 at TT and 53 at FF, worst
+                    501.2 ps at SS at the scan enable of ``clone_1_u_command/_984_``
+                    and 446.6 ps at ``u_stream_out/_15776_/SE``. Loads are within
+                    their limits.
+Top clocks          Port-register skew 68.3 ps at SS against 47.05 ps, with 320 of
+                    655 port registers over. Clock-pin slew 137.5 ps at TT against
+                    60 ps on 31 of 8,162 pins, the worst at
+                    ``u_stream_out/memory[6][127]``, where the wire of its clock net
+                    sets the slew (140.2 ps at SS behind a BUFx24).
+Top drop            Not judged. Sign-off's ir check draws each partition's current
+                    at one node at its centre and reads 6.69% on VDD and 6.77% on
+                    VSS there, which is a fault of the command. The project's check
+                    reads 0.74% at the top's cells.
+Top record          No sign-off figures of the top are recorded as a reference while
+                    it misses.
+Flat timing         Setup -345.3 ps at SS on 14 endpoints (-2,205 ps in all), from
+                    ``u_stream_in/lane_data[156]`` to
+                    ``u_lane3/u_input/in_data[36]``, where one INVx8 drives
+                    109.9 fF and the pin sees 1,804 ps of slew. Setup -116.5 ps at
+                    FF on 4 endpoints, hold -20.1 ps at FF on 6 and -5.9 ps at SS
+                    on 2.
+Drop sum            Not judged, for want of the top's figure. The lane's 0.88% and
+                    the 0.74% at the top's cells give 1.62% against 3%.
+==================  =================================================================
+
+The flat timing misses lie inside the block but are not visible in its
+Liberty view, because the partitions' views hold scalar setup and hold
+values (section 8.1). Chip timing with the delivered views therefore does
+not show them.
