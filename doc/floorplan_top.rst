@@ -71,21 +71,31 @@ R0, so its pins face the sides that its own floorplan gives them.
 ===============  ===============  ===========  ==================
 Instance         Master           Orientation  Lower left (um)
 ===============  ===============  ===========  ==================
-``u_lane0``      ``pec_lane``     R0           2.160, 23.808
-``u_lane1``      ``pec_lane``     R0           146.448, 23.808
-``u_lane2``      ``pec_lane``     R0           290.736, 23.808
-``u_lane3``      ``pec_lane``     R0           435.024, 23.808
-``u_history``    ``pec_history``  R0           234.576, 118.656
+``u_lane0``      ``pec_lane``     R0           2.160, 34.560
+``u_lane1``      ``pec_lane``     R0           146.448, 34.560
+``u_lane2``      ``pec_lane``     R0           290.736, 34.560
+``u_lane3``      ``pec_lane``     R0           435.024, 34.560
+``u_history``    ``pec_history``  R0           234.576, 129.408
 ===============  ===============  ===========  ==================
 
-The channels hold no cells. Rows end 6 um from the west and east edges of
-every block, half a channel, so the channels between lanes have no rows at
-all. The rows that cross the channel below the history are split at the
-history's west and east edges before the taps go in, so that channel has no
-rows either. A placement blockage there would have kept the rows, and tapcell
-put taps under it that the detailed placer then rejected (DPL-0033). Rows
-also end 1.08 um above and below every block, which leaves room for the pins
-on the blocks' north and south edges.
+Rows end 6 um from the west and east edges of every block, half a channel,
+so the channels between lanes have no rows and hold no cells. Rows also end
+1.08 um above and below every block, which leaves room for the pins on the
+blocks' north and south edges. The channel below the history keeps its rows.
+Up to run 015 they were split at the history's west and east edges, and the
+nets to the history's south-edge pins then came from the south strip through
+the channels between lanes, up to 95 um with no row for a buffer. After
+placement in run 016 with those rows cut, 103 pins were over their limit, the
+worst at 289 ps on a history input. With the rows kept, 2 were.
+
+A buffer (``BUFx4_ASAP7_75t_L``) is placed 2.5 um outside the partition's
+edge beside every partition input whose driver lies more than 20 um from
+the pin, before global routing (``flow/pec_top/pin_buffers.tcl``). The
+views allow 50 ps of slew at a data input (*Cloquet-PEC dose compensator:
+constraints*, section 3), which a driver in the south strip cannot give
+across a lane's height. The buffers are held from the repair's resizing and
+removal. Inputs on the blocks' east and west edges face the channels and
+keep their nets.
 
 Above the lanes, rows are kept only in a band two channels high (24 um) along
 the lanes' north edges, on both sides of the history. The global placer
@@ -95,6 +105,20 @@ and the sequencer stayed there, up to 200 um from their loads.
 
 1.3 Own logic
 -------------
+
+The top's own logic sits where its pins and the partitions' pins are. Most
+of it moves pixel data between the stream pins on the west and east edges
+and the lanes' south edges, so it belongs in the south strip, and the rest
+serves the history's south edge from the band above the lanes. The north
+corners beside the history, about a third of the die, hold no rows. Open in
+earlier runs, they drew some 500 cells of the FIFO, the crossings and the
+sequencer away from their loads, because the global placer starts every
+cell at the centre of the core, which lies inside the history. No part of
+the top's logic has its loads there: the history's pins are all on its south
+edge and the stream pins stay within the strip's height. A move of the
+output FIFO's storage under the lanes that it serves, or of each lane's
+stream-in stage under its lane, would shorten the FIFO's clock and select
+nets, and is not made in this floorplan.
 
 The top's own logic is placed by the global placer without fences. The south
 strip is the area below the lane row and the north band the area above it.
@@ -155,8 +179,9 @@ Ports                                                    Edge   Position along t
 =======================================================  =====  =================================
 
 The stream pins stay within the height of the south strip, where the stream
-logic sits. Spread over 22.8 um, 162 pins stand 0.141 um apart, so at least
-two free M4 tracks lie between neighbours.
+logic sits. In run 015's database they run from 0.6 to 33.9 um, so 162 pins
+stand about 0.207 um apart and at least three free M4 tracks lie between
+neighbours.
 
 2. Layers
 =========

@@ -188,6 +188,63 @@ proc extract_stage { round } {
   }
 }
 
+# Cells within a micron of any given cell, in its own row or the rows
+# above and below
+proc neighbour_cells { cells } {
+  set block [ord::get_db_block]
+  set reach [expr { [$block getDbUnitsPerMicron] }]
+  set bucket [expr { 4 * $reach }]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] } {
+      continue
+    }
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bucket }] } { $x <= [$box xMax] / $bucket } { incr x } {
+      dict lappend grid $x,[expr { [$box yMin] / $bucket }] $inst
+    }
+  }
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x_min [expr { [$box xMin] - $reach }]
+    set x_max [expr { [$box xMax] + $reach }]
+    set y_min [expr { [$box yMin] - $reach }]
+    set y_max [expr { [$box yMax] + $reach }]
+    for { set x [expr { $x_min / $bucket }] } { $x <= $x_max / $bucket } { incr x } {
+      for { set y [expr { $y_min / $bucket }] } { $y <= $y_max / $bucket } { incr y } {
+        if { ![dict exists $grid $x,$y] } {
+          continue
+        }
+        foreach other [dict get $grid $x,$y] {
+          set other_box [$other getBBox]
+          if { [$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max
+               && [$other_box yMax] >= $y_min && [$other_box yMin] <= $y_max } {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Removes the wires of every signal net on a cell, once each
+proc destroy_wires { inst touched_name } {
+  upvar $touched_name touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    dict set touched [$net getName] 1
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set rounds [expr { [info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 1 }]
 for { set round 1 } { $round <= $rounds } { incr round } {
   utl::report "Route fix round $round"
@@ -232,19 +289,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   utl::report "Route fix round $round: [llength $changed] new or resized cells"
 
-  # Wires of every net on a new or resized cell are routed again
+  # Wires of every net on a new or resized cell are routed again, and so
+  # are those of the cells beside them, whose pins the new cells can cut
+  # off: in the trial of this stage on run 015's top, the router stopped
+  # with DRT-1231 on a scan-enable pin of an untouched flop beside a new
+  # buffer.
   set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
-        dict set touched [$net getName] 1
-        set wire [$net getWire]
-        if { $wire != "NULL" } {
-          odb::dbWire_destroy $wire
-        }
-      }
-    }
+  foreach inst [concat $changed [neighbour_cells $changed]] {
+    destroy_wires $inst touched
   }
   global_route -end_incremental
 
@@ -252,7 +304,32 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     utl::report "Route fix round $round: nothing changed, the routing stands"
     break
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc_$round.rpt -verbose 0
+
+  # A pin that still has no access point has its net's wires removed and
+  # the router runs again, up to three times
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc_$round.rpt -verbose 0
+    } message]
+    if { !$failed } {
+      break
+    }
+    if { $attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+      error $message
+    }
+    set pin_name [string map {\\ ""} $pin_name]
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" } {
+      error $message
+    }
+    utl::report "Route fix round $round: no access to $pin_name, its cell and neighbours routed again"
+    global_route -start_incremental
+    destroy_wires [$iterm getInst] touched
+    foreach inst [neighbour_cells [list [$iterm getInst]]] {
+      destroy_wires $inst touched
+    }
+    global_route -end_incremental
+  }
 
   # What the round built is timed on its own wires before the next round
   # or the end. The repairs time the nets that they create without wires
