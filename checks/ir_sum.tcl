@@ -1,10 +1,11 @@
 #!/usr/bin/env tclsh
 # -----------------------------------------------------------------------------
-# ir_sum.tcl : static drop of the top and a partition, summed
+# ir_sum.tcl : static drop of each partition and the top, summed
 # -----------------------------------------------------------------------------
 #
 # tclsh checks/ir_sum.tcl
 # CHECK_SIGNOFF_DIR replaces build/signoff as the root of the reports.
+# CHECK_PIN_DROPS replaces the drops.csv of ir_partition_pins.
 
 package require json
 
@@ -13,9 +14,14 @@ set signoff_dir $root/build/signoff
 if { [info exists ::env(CHECK_SIGNOFF_DIR)] } {
   set signoff_dir $::env(CHECK_SIGNOFF_DIR)
 }
+set pin_drops $root/build/checks/ir_partition_pins/drops.csv
+if { [info exists ::env(CHECK_PIN_DROPS)] } {
+  set pin_drops $::env(CHECK_PIN_DROPS)
+}
 
-# The drops of the top's grid and of a partition's grid add at the
-# partition's cells, so their sum is held to the specification's 3%.
+# The drop of the top's grid at a partition's supply pins and the
+# partition's own drop add at its cells, so their sum is held to the
+# specification's 3%.
 set supply_v 0.7
 set limit_pct 3.0
 set limit_mv [expr { 10.0 * $limit_pct * $supply_v }]
@@ -126,13 +132,13 @@ proc rail_drops { design } {
 }
 
 # =============================================================================
-# Levels
+# Partitions
 # =============================================================================
 
-# A level that cannot be read fails the check, after every level is tried
-set level_drops {}
+# A partition that cannot be read fails the check, after every one is tried
+set own_drops {}
 set unread 0
-foreach design [concat pec_top $partitions] {
+foreach design $partitions {
   if { [catch { rail_drops $design } drops options] } {
     if { [dict get $options -errorcode] != "JUDGE" } {
       set drops "$design $drops"
@@ -141,16 +147,76 @@ foreach design [concat pec_top $partitions] {
     incr unread
     continue
   }
-  dict set level_drops $design $drops
+  dict set own_drops $design $drops
   foreach rail $rails {
-    set drop [dict get $level_drops $design $rail]
+    set drop [dict get $drops $rail]
     puts [format "     %-12s %s  %6.2f mV (%.2f%% of %.1f V)" \
       $design $rail $drop [expr { $drop / $supply_v / 10.0 }] $supply_v]
   }
 }
 
+# =============================================================================
+# Top grid at the partitions' pins
+# =============================================================================
+
+set top_drops {}
+if { ![file exists $pin_drops] } {
+  puts "FAIL pec_top no drop at the partitions' pins, $pin_drops is missing"
+  incr unread
+} else {
+  set stream [open $pin_drops]
+  set header [gets $stream]
+  if { $header != "instance,design,rail,drop_mv,x,y" } {
+    puts "FAIL pec_top unexpected header in $pin_drops: $header"
+    incr unread
+  }
+  set number 1
+  while { [gets $stream line] >= 0 } {
+    incr number
+    set fields [split $line ,]
+    lassign $fields instance design rail drop
+    if { [llength $fields] != 6 || $rail ni $rails || ![string is double -strict $drop] } {
+      puts "FAIL pec_top $pin_drops line $number is not a drop: $line"
+      incr unread
+      continue
+    }
+    if { $design == "pec_top" } {
+      continue
+    }
+    if { $design ni $partitions } {
+      puts "FAIL pec_top $pin_drops line $number names an unknown partition: $line"
+      incr unread
+      continue
+    }
+    dict set top_drops $instance design $design
+    dict set top_drops $instance $rail $drop
+  }
+  close $stream
+
+  foreach design $partitions {
+    set found 0
+    dict for { instance values } $top_drops {
+      if { [dict get $values design] == $design } {
+        incr found
+      }
+    }
+    if { $found == 0 } {
+      puts "FAIL pec_top no instance of $design in $pin_drops"
+      incr unread
+    }
+  }
+  dict for { instance values } $top_drops {
+    foreach rail $rails {
+      if { ![dict exists $values $rail] } {
+        puts "FAIL pec_top $instance has no $rail drop in $pin_drops"
+        incr unread
+      }
+    }
+  }
+}
+
 if { $unread > 0 } {
-  puts "ir_sum: $unread levels without a drop per rail"
+  puts "ir_sum: missing or unread inputs: $unread"
   exit 1
 }
 
@@ -159,22 +225,19 @@ if { $unread > 0 } {
 # =============================================================================
 
 set failures 0
-foreach rail $rails {
-  set worst [lindex $partitions 0]
-  foreach design $partitions {
-    if { [dict get $level_drops $design $rail] > [dict get $level_drops $worst $rail] } {
-      set worst $design
+foreach instance [lsort [dict keys $top_drops]] {
+  set design [dict get $top_drops $instance design]
+  foreach rail $rails {
+    set top [dict get $top_drops $instance $rail]
+    set own [dict get $own_drops $design $rail]
+    set sum [expr { $top + $own }]
+    set ok [expr { $sum <= $limit_mv }]
+    if { !$ok } {
+      incr failures
     }
+    puts [format "%s %-12s %s  %6.2f mV, top at pins %.2f + %s %.2f (at most %.1f mV, %.0f%% of %.1f V)" \
+      [expr { $ok ? "PASS" : "FAIL" }] $instance $rail $sum $top $design $own $limit_mv $limit_pct $supply_v]
   }
-  set top [dict get $level_drops pec_top $rail]
-  set partition [dict get $level_drops $worst $rail]
-  set sum [expr { $top + $partition }]
-  set ok [expr { $sum <= $limit_mv }]
-  if { !$ok } {
-    incr failures
-  }
-  puts [format "%s %-12s %s  %6.2f mV, pec_top %.2f + %s %.2f (at most %.1f mV, %.0f%% of %.1f V)" \
-    [expr { $ok ? "PASS" : "FAIL" }] sum $rail $sum $top $worst $partition $limit_mv $limit_pct $supply_v]
 }
 
 if { $failures > 0 } {

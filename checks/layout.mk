@@ -9,13 +9,15 @@ check_openroad = mkdir -p $(CHECKS_OUT)/$(1) && \
 	openroad -no_init -no_splash -exit -threads 1 \
 	  -log $(CHECKS_OUT)/$(1)/$(1).log $(CHECKS_ROOT)/checks/$(1).tcl
 
-.PHONY: check-layout check-utilization check-slvt check-channels check-m6 check-ir-sum check-ir-top-cells
+.PHONY: check-layout check-utilization check-slvt check-channels check-m6 check-ir-sum check-ir-top-cells \
+  check-ir-partition-pins
 
-# Every check runs, and the target fails if any of them did
+# Every check runs, and the target fails if any of them did. ir_sum reads
+# the drops that ir_partition_pins writes, so that check comes first.
 check-layout:
 	$(MAKE) -k -f $(CHECKS_ROOT)/checks/layout.mk \
-	  check-utilization check-slvt check-channels check-m6 check-ir-sum \
-	  check-ir-top-cells
+	  check-utilization check-slvt check-channels check-m6 \
+	  check-ir-partition-pins check-ir-sum check-ir-top-cells
 
 check-utilization:
 	$(call check_openroad,utilization)
@@ -30,7 +32,7 @@ check-channels:
 check-m6:
 	$(call check_openroad,m6_share)
 
-# Needs each level's sign-off report with its ir check
+# Needs the partitions' sign-off reports and the drops of check-ir-partition-pins
 check-ir-sum:
 	mkdir -p $(CHECKS_OUT)/ir_sum
 	tclsh $(CHECKS_ROOT)/checks/ir_sum.tcl > $(CHECKS_OUT)/ir_sum/ir_sum.log 2>&1; \
@@ -42,3 +44,8 @@ check-ir-top-cells:
 	mkdir -p $(CHECKS_OUT)/ir_top_cells
 	tclsh $(CHECKS_ROOT)/checks/ir_top_cells.tcl > $(CHECKS_OUT)/ir_top_cells/ir_top_cells.log 2>&1; \
 	  status=$$?; cat $(CHECKS_OUT)/ir_top_cells/ir_top_cells.log; exit $$status
+
+# Needs the routed top (6_final.odb, CHECK_TOP_ODB replaces it) and the
+# sign-off runs of every level. Takes about seven minutes.
+check-ir-partition-pins:
+	$(call check_openroad,ir_partition_pins)
