@@ -372,17 +372,17 @@ First cycle after the fabric reset  a transfer whose address phase is sampled wh
 7. ECO revision
 ===============
 
-The ECO revision adds the saturation record of ECO 2 (section 10.3 of
+The ECO revision adds the saturation record of ECO 2 (section 10.4 of
 *Cloquet-PEC dose compensator: specification*) to the ports of the history
-and to the register file. Everything else in sections 1 to 6 holds for both
-revisions, and the base revision has none of the additions below.
+and to the register file, and it changes the value of ID. Everything else in
+sections 1 to 6 holds for both revisions, and the base revision has none of
+the additions below.
 
 7.1 History status ports
 ------------------------
 
-The two new ports of ``pec_history`` are listed in the table below. They take
-the twelve reserved pin slots in the middle of the south edge, and the top
-connects them to its ``hclk`` crossing.
+The two new ports of ``pec_history`` are listed in the table below. Both are
+on ``clk`` and come from registers.
 
 =====================  ===  =====  =====  ============================================
 Port                   Dir  Width  Edge   Function
@@ -393,22 +393,29 @@ Port                   Dir  Width  Edge   Function
                                           is 0
 =====================  ===  =====  =====  ============================================
 
-Both ports are on ``clk`` and come from registers. They change together, in
-one cycle, and hold their values until a clear or a core reset returns both
-to 0.
+The two ports change together, in one cycle, and hold their values until a
+clear or a core reset returns both to 0. They take the twelve reserved pin
+slots in the middle of the south edge, on M5 like every pin of the history,
+from west to east in the order ``status_saturated``, ``status_tile[0]`` to
+``status_tile[10]``. Their output budget is 600 ps, as for every other
+output of the history. At the top the twelve nets run down the channel
+below the history and the channel between ``u_lane1`` and ``u_lane2``, about
+100 um, to the crossing in the south strip. Neither channel has rows, so the
+nets carry no repeater there.
 
-7.2 Register SATURATION
------------------------
+7.2 Registers
+-------------
 
-The ECO revision maps one read-only register at address 0x14. The words from
-0x00 to 0x1C hold the identification, status and command registers, and
-0x14 is the first free word among them, so the configuration and table
-registers keep their addresses. The fields are given in the table below.
+The ECO revision maps one read-only register, SATURATION, at address 0x14.
+The words from 0x00 to 0x1C hold the identification, status and command
+registers, and 0x14 is the first free word among them, so the configuration
+and table registers keep their addresses. The fields of SATURATION are given
+in the table below.
 
 =======  ==========  ==========================================================  =====
 Bits     Field       Meaning                                                     Reset
 =======  ==========  ==========================================================  =====
-[0]      saturated   a tile has saturated since the last clear or core reset     0
+[0]      saturated   a tile has saturated since the last clear, while armed      0
 [19:16]  column      tile column of the first saturated tile                     0
 [24:20]  row         tile row of the first saturated tile                        0
 [26:25]  lane        lane of the first saturated tile                            0
@@ -420,8 +427,13 @@ reset, and a fabric reset alone does not change the register (section 7.4).
 
 A read of SATURATION gets OKAY with no wait state, also while the core is in
 reset, because it reads the register's copy in ``hclk``. A write gets ERROR
-and has no effect, as a write to ID or STATUS does. Every other rule of
-sections 3.1 to 3.3 is unchanged.
+and has no effect, as a write to ID or STATUS does. In the base revision
+0x14 is outside the register map, so a read or a write there gets ERROR
+(section 3.2).
+
+ID reads 0x5045_4302 in the ECO revision and 0x5045_4301 in the base
+revision. Bits [31:8] are the same in both, and bits [7:0] give the revision.
+Every other rule of sections 3.1 to 3.3 is unchanged.
 
 7.3 Crossing
 ------------
@@ -432,30 +444,53 @@ addition to the crossings of section 5.
 ====================  ==========  ==============  ==========================================
 Signal                From        Scheme          Note
 ====================  ==========  ==============  ==========================================
-saturation flag       clk         level, sync     ``status_saturated`` through ``pec_sync``
+saturation flag       clk         level, sync     ``status_saturated`` through a
+                                                  ``pec_sync`` without reset
 saturation tile       clk         qualified       ``status_tile``, stable while the flag is
-                                                  1, captured by the synchronized flag
+                                                  1, captured once, in the first ``hclk``
+                                                  cycle in which the synchronized flag is 1
 ====================  ==========  ==============  ==========================================
 
-The register's copy follows the synchronized flag by the rules below.
+The register's copy holds a flag and the 11-bit index. It follows the
+synchronized flag and the synchronized core-reset level
+(``u_status.core_reset_seen``, which STATUS shows as core_reset) by the rules
+below.
 
-* In the cycle in which the synchronized flag is first seen at 1, the copy
-  loads the flag and the tile index together. The history holds the index
-  from the cycle in which it sets the flag, so the index has been stable for
-  at least two ``hclk`` edges when it is loaded.
-* While the synchronized flag is 0, the copy is 0.
-* While STATUS would read core_reset 1, the copy is held at 0 and a read
-  returns 0.
-* The copy has no fabric reset.
+* The copy loads flag 1 and ``status_tile`` in the cycle in which the
+  synchronized flag is 1, the core-reset level is 0 and the copy's own flag
+  is 0. It never loads the tile in any other cycle.
+* The copy is cleared at every ``hclk`` edge at which the synchronized flag
+  is 0 or the core-reset level is 1.
+* Neither the flag's synchronizer nor the copy has a reset, and the
+  core-reset synchronizer has none either, so a fabric reset alone changes
+  none of them.
 
-A saturation is shown by the end of its job. Once STATUS reads busy 0 after
-the START of the job in which a tile saturated, SATURATION reads the flag
-and that tile. The job's acknowledge leaves the core only after the pass's
-last decay is written, which is well after the saturating add, and it
-crosses through a synchronizer of the same depth as the flag. Likewise, once
-STATUS reads busy 0 after a CLEAR, SATURATION reads 0, because the history
-clears the record when it takes the clear command, at least 128 cycles
-before it reports the clear done.
+The top's bound of 941 ps between ``clk`` and ``hclk`` (section 6 of
+*Cloquet-PEC dose compensator: constraints*) covers ``status_saturated`` to
+the first synchronizer stage and ``status_tile`` to the copy, with 311 ps of
+each path inside the history's budget. The copy loads at the third ``hclk``
+edge after the flag reaches the synchronizer, or at the fourth when the
+first stage resolves late, so the index was launched at least two ``hclk``
+periods before it is loaded, against the 941 ps in which it settles.
+
+The 14 new ``hclk`` flops (the two synchronizer stages and the copy's 12)
+sit on the leaf of the existing synchronizers of ``u_status``, which no clock
+gate drives, and join the ``hclk`` chains 8 and 9, seven each, which then
+hold 249 flops each. Neither chain ends on the synchronizer's first stage.
+
+The history sets the record at most two ``clk`` cycles after the saturating
+add (section 10.5 of the specification), and the copy loads at most 941 ps
+and four ``hclk`` periods later, so a read whose address phase is sampled
+13 ns or more after the add returns the flag. A saturation is therefore
+shown by the end of its job. After the last dose of a job every channel
+decays the field's last two tile rows, eight words of four slices at one
+slice a cycle, before the pass completes, so the job's acknowledge leaves
+the core at least 30 ``clk`` cycles (28 ns) after its last add. It crosses
+through a synchronizer of the same depth as the flag. Once STATUS reads busy
+0 after the START of a job in which a tile saturated, SATURATION reads the
+flag and that tile. Likewise, once STATUS reads busy 0 after a CLEAR,
+SATURATION reads 0, because the history clears the record when it takes the
+clear command, at least 128 cycles before it reports the clear done.
 
 7.4 Resets
 ----------
@@ -466,15 +501,20 @@ given in the table below.
 ==================================  =================================================================
 Event                               Outcome
 ==================================  =================================================================
-Power-on, both resets low           SATURATION reads 0 once the slave's own reset has ended
-Core reset alone, in mid-job or     the history clears the record; SATURATION reads 0 from the
-idle                                cycle in which STATUS reads core_reset 1, and it stays 0 until a
-                                    tile saturates after the next clear
+Power-on, both resets low           the record is 0 and disarmed, and the copy is cleared while the
+                                    core-reset level is 1, so SATURATION reads 0 once the slave's
+                                    own reset has ended, whichever reset rises first
+Core reset alone, in mid-job or     the history clears and disarms the record. A read of SATURATION
+idle                                whose address phase is sampled at the eighth ``hclk`` edge
+                                    after ``rst_n`` falls or later returns 0, and so does every read
+                                    after a STATUS read that returned core_reset 1. SATURATION
+                                    stays 0 until a tile saturates after the next clear, also
+                                    through jobs run before that clear
 First cycle after the core reset    a read of SATURATION whose address phase is sampled at the
                                     first ``hclk`` edge after ``rst_n`` rises gets OKAY with no wait
                                     state and returns 0
-Fabric reset alone, in mid-job or   the record and the copy are unchanged, and a saturation while
-idle                                ``hrst_n`` is low is captured as usual
+Fabric reset alone, in mid-job or   the record, the flag's synchronizer and the copy are unchanged,
+idle                                and a saturation while ``hrst_n`` is low is captured as usual
 First cycle after the fabric reset  a read of SATURATION whose address phase is sampled while the
                                     slave's own reset is active waits until that reset ends, as
                                     every transfer does (section 6), and then returns the record as
@@ -500,10 +540,13 @@ Saturations in two or more lanes on one stream beat    the lowest lane's tile is
 (one cycle)
 A saturation after the first                           no change
 Decay, a new pass, START                               no change
+Saturating adds of a job run after a core reset        no change, the record stays 0 until the
+without a clear                                        next clear arms it
 CLEAR against a saturation                             cannot meet: CLEAR is refused while a job
                                                        runs, and in the history a clear wins
-Read of SATURATION while a CLEAR is pending            the order is free: the old value or 0, and
-                                                       0 once STATUS reads busy 0
+Read of SATURATION while a CLEAR is pending            the old value or 0, never the old value
+                                                       again once 0 has been read, and 0 once
+                                                       STATUS reads busy 0
 Core reset against a saturation                        the record is 0 after the reset
 Fabric reset against a saturation                      the saturation is kept and shown once the
                                                        slave's reset has ended

@@ -562,8 +562,8 @@ between lanes and 11.958 um below the history.
 
 The block is delivered in two revisions. The base revision is the one
 specified in sections 1 to 9, and it is the default everywhere. The ECO
-revision adds two functional changes to it, made on the routed database
-after netlist freeze. They are listed in the table below.
+revision adds two functional changes to it, made by script on the routed
+database after netlist freeze. They are listed in the table below.
 
 ======  =========================================================  ==============================
 Change  Function                                                   Levels
@@ -574,87 +574,147 @@ ECO 2   saturation record of the history, read over AHB-Lite       ``pec_history
 
 Everything that this section does not change stays as specified for the
 base revision. The reference model implements the ECO revision when its
-``eco`` option is set, and the base revision otherwise.
+``eco`` option is set, and the base revision otherwise. Firmware tells the
+revisions apart by the ID register, which reads 0x5045_4301 in the base
+revision and 0x5045_4302 in the ECO revision (section 7.2 of *Cloquet-PEC
+dose compensator: interface*).
 
 10.2 Apply with rounding (ECO 1)
 --------------------------------
 
-In the ECO revision an edge pixel p with the selected shift s becomes
+In the ECO revision an edge pixel p with the selected shift s (-128 to 127)
+becomes
 
-    r = floor((s + 4) / 8) = (s >>> 3) + s[2]
+    r = floor((s + 4) / 8)
 
     q = min(31, max(0, p + r))
 
-in all eight pixel slots of every lane. A shift whose fraction is one half
-or more (s[2:0] of 4 to 7) rounds up, towards plus infinity, for both signs.
-The rounded shift r lies in -16 to 16, one value more than the base
-revision's -16 to 15, so r needs six signed bits and p + r seven. A shift of
-124 to 127 must give r = 16 and never wrap to a negative value. Pixels that
-are not edges are unchanged, as in the base revision. The dose of a group
-is the sum of its corrected pixels (section 3.5), so ECO 1 also changes the
-heat and the levels that follow from it.
+in all eight pixel slots of every lane. The fraction of a shift is
+s[2:0] / 8, the low three bits of its two's complement, which is never
+negative (s = -5 is -1 + 3/8). A shift whose fraction is one half or more
+(s[2:0] of 4 to 7) rounds up to the next whole step, towards plus infinity
+for both signs, and any other shift keeps the base revision's floor. The
+rounded shift is therefore the base revision's s >>> 3 plus bit 2 of s. It
+lies in -16 to 16, and a shift of 124 to 127 gives r = 16, never a wrapped
+value. Pixels that are not edges are unchanged, as in the base revision. The
+dose of a group is the sum of its corrected pixels (section 3.5), so ECO 1
+also changes the heat and the levels that follow from it.
 
-The rounding needs bit 2 of each selected entry. The base netlist does not
-carry that bit beyond the entry select, so ECO 1 adds it to each of the
-eight selects of a lane.
+The base revision already clamps at 0 and 31 (section 3.4), so saturation at
+full dose needs no new clamp. The sum p + (s >>> 3) + s[2] lies in -16 to 47
+and fits the base revision's seven-bit signed sum, which spans -16 to 46.
+Only a separately formed r would need six bits. In SystemVerilog every
+operand of the sum must be signed, because an unsigned bit-select or pixel
+makes the whole expression unsigned and turns the arithmetic shift into a
+logical one. With s declared ``logic signed [7:0]`` and the sum
+``logic signed [6:0]``, the sum is written
+
+    sum = $signed({2'b00, p}) + (s >>> 3) + $signed({1'b0, s[2]})
 
 The rounded shift at each fraction value is given in the table below, for a
-positive and a negative shift, beside the base revision's truncated shift.
+positive and a negative shift, beside the base revision's.
 
-========  ============  ==========  ===========  ========  ============  ==========  ===========
-s         s / 8         Base        ECO r        s         s / 8         Base        ECO r
-========  ============  ==========  ===========  ========  ============  ==========  ===========
-8         1.0           1           1            -8        -1.0          -1          -1
-9         1.125         1           1            -7        -0.875        -1          -1
-10        1.25          1           1            -6        -0.75         -1          -1
-11        1.375         1           1            -5        -0.625        -1          -1
-12        1.5           1           2            -4        -0.5          -1          0
-13        1.625         1           2            -3        -0.375        -1          0
-14        1.75          1           2            -2        -0.25         -1          0
-15        1.875         1           2            -1        -0.125        -1          0
-124       15.5          15          16           -124      -15.5         -16         -15
-127       15.875        15          16           -128      -16.0         -16         -16
-========  ============  ==========  ===========  ========  ============  ==========  ===========
+========  ============  ============  ===========  ========  ============  ============  ===========
+s         s / 8         Base (floor)  ECO r        s         s / 8         Base (floor)  ECO r
+========  ============  ============  ===========  ========  ============  ============  ===========
+8         1.0           1             1            -8        -1.0          -1            -1
+9         1.125         1             1            -7        -0.875        -1            -1
+10        1.25          1             1            -6        -0.75         -1            -1
+11        1.375         1             1            -5        -0.625        -1            -1
+12        1.5           1             2            -4        -0.5          -1            0
+13        1.625         1             2            -3        -0.375        -1            0
+14        1.75          1             2            -2        -0.25         -1            0
+15        1.875         1             2            -1        -0.125        -1            0
+124       15.5          15            16           -124      -15.5         -16           -15
+127       15.875        15            16           -128      -16.0         -16           -16
+========  ============  ============  ===========  ========  ============  ============  ===========
 
-Examples of the corrected pixel, with the clamps at 0 and 31, are given in
-the table below.
+Examples of the corrected pixel are given in the table below, with each sum
+before its clamp at 0 and 31.
 
-=====  =====  =========  ========
-p      s      Base q     ECO q
-=====  =====  =========  ========
-20     12     21         22
-20     -4     19         20
-1      -4     0          1
-1      -12    0          0
-2      -28    0          0
-15     127    30         31
-16     127    31         31
-31     4      31         31
-0      -128   0          0
-16     -124   0          1
-=====  =====  =========  ========
+=====  =====  ========  ======  ========  =====
+p      s      Base sum  Base q  ECO sum   ECO q
+=====  =====  ========  ======  ========  =====
+20     12     21        21      22        22
+20     -4     19        19      20        20
+1      -4     0         0       1         1
+1      -12    -1        0       0         0
+2      -28    -2        0       -1        0
+15     127    30        30      31        31
+16     127    31        31      32        31
+31     4      31        31      32        31
+31     8      32        31      32        31
+31     127    46        31      47        31
+0      -128   -16       0       -16       0
+16     -124   0         0       1         1
+=====  =====  ========  ======  ========  =====
 
-10.3 Saturation record (ECO 2)
+10.3 Structure of ECO 1
+-----------------------
+
+In the frozen lane the table word goes from the ``rd_out`` pins of the table
+macro (``u_table/u_macro``) to the eight entry selects without a register,
+and the select register keeps bits 7 to 3 of each slot's entry
+(``table_shift``). Synthesis removed every gate that carried bits 2 to 0, so
+the 32 nets ``table_word[8e+2]`` (entry e of 0 to 31) have no load in the
+frozen netlist, and ECO 1 taps them there. Its parts are listed in the table
+below.
+
+==============  =================================================================
+Part            Rule
+==============  =================================================================
+Bit-2 select    one per slot, from the 32 nets ``table_word[8e+2]`` and the
+                slot's existing decoded entry selects, in the stage of bits 7
+                to 3
+Bit-2 register  one flop per slot, loaded with the slot's ``table_shift`` bits
+Carry           bit 2 of the shift enters the slot's existing seven-bit sum as
+                the carry into bit 0
+Clamp           unchanged
+Latency         unchanged, ``pix_out_valid`` at T+14 and ``hist_dose_valid`` at
+                T+15 (section 4.2)
+==============  =================================================================
+
+No logic is added after the clamp and no pipeline stage is added, so the
+heating loop (section 4.6) and the equal latency of the four lanes, on which
+the order of section 10.4 rests, are unchanged. The structure follows from
+the cell limit of section 10.7 and from timing. A Yosys mapping of a
+stand-alone select and apply (ASAP7 LVT cells at SS) added 476 cells to a
+lane, 75 of them for each slot's select and register, against an estimate of
+about 280 for the structure above. Unplaced at SS, the carry into the sum
+adds about 10 ps to the 217 ps of a slot's add and clamp, where a separately
+formed r would put about 104 ps ahead of the adder, and an increment after
+the clamp about 156 ps behind it. The bit-2 selects and registers are placed
+beside the existing entry selects, west of the table, and the carries in the
+stripes that the lane keeps free beside its apply stage (section 1.2 of
+*Cloquet-PEC dose compensator: floorplan*).
+
+10.4 Saturation record (ECO 2)
 ------------------------------
 
 In the ECO revision the history keeps a saturation record, which is a flag
-and an 11-bit tile index (section 3.6). A dose saturates its tile when the
-true sum of the tile's heat and the dose exceeds 65,535. The true sum is
-the 17-bit sum that the accumulate forms before it saturates at 65,535
-(section 3.6), so a dose of 0 never saturates and any dose above 0 into a
-tile at 65,535 does.
+and an 11-bit tile index (section 3.6), and an armed bit that enables it. A
+dose saturates its tile when the true sum of the tile's heat and the dose
+exceeds 65,535. The true sum is the 17-bit sum that the accumulate forms
+before it saturates at 65,535 (section 4.5), so a dose of 0 never saturates
+and any dose above 0 into a tile at 65,535 does.
 
-The first saturating dose sets the flag and records the index of its tile.
-Later saturations change neither the flag nor the index, and decay,
-later passes and later jobs keep both. The record is cleared to flag 0 and
-index 0 in two cases:
+While the record is armed, the first saturating dose sets the flag and
+records the index of its tile. Later saturations change neither the flag nor
+the index, and decay, later passes and later jobs keep both. The record is
+cleared to flag 0 and index 0 in two cases:
 
 * A history clear, from the cycle in which the history takes the clear
-  command (``seq_clear``), before any tile is written.
-* A core reset.
+  command (``seq_clear``), before any tile is written. The clear also arms
+  the record.
+* A core reset, which also disarms the record.
 
-Heat is undefined after a core reset until the next clear (section 3.10).
-A job that runs on undefined heat leaves the record undefined as well.
+The heat is undefined after a core reset until the next clear
+(section 3.10), and the record stays disarmed for as long. A job that runs on
+that heat leaves the flag at 0, even where its adds exceed 65,535.
+
+The index holds the lane, the tile row and the tile column of section 3.6.
+The tile row is that of the row within its pass (T = y >> 4), which never
+exceeds 31, because R is at most 512.
 
 First is the order in which the adds take place. The four lanes take each
 stream beat in the same cycle, and every lane has the same latency from a
@@ -673,6 +733,29 @@ A group's dose is added as one value, and the two groups of a tile in a row
 are added one after the other in stream order. The record does not depend
 on the bypass, on gaps in ``pix_in_valid`` or on ``pix_out_ready``.
 
+A pass adds at most 7,936 to a tile (256 pixels of 31). With DECAY_SHIFT of 3
+or less the heat before a decay never exceeds 63,488, so no tile can
+saturate. With DECAY_SHIFT of 4 or more a tile at full dose from a clear
+saturates in pass 9 to 12, and in pass 9 from DECAY_SHIFT 6 on. The worked
+case in the table below starts from a clear. Both tiles gain 7,936 in each
+pass and lose 1 in each decay from the fifth on, so each holds 63,484 after
+pass 8. In pass 9 the ninth add of each reaches 65,716. It is the dose of
+stream beat 20 of row 500 in both lanes (group 20 of lane 2 and group 11 of
+lane 3), so both tiles saturate in one cycle and the lower lane's tile is
+recorded.
+
+=============================  ======================================================
+Item                           Value
+=============================  ======================================================
+Job                            R = 512, P = 9, EDGE 127, DECAY_SHIFT 15, weights 0
+Image of every pass            tiles (lane 2, tile row 31, tile column 10) and
+                               (lane 3, tile row 31, tile column 5) at 31, every
+                               other pixel 0
+First saturating add           pass 9, row 500, stream beat 20, lanes 2 and 3
+Recorded index                 lane 2, tile row 31, tile column 10 (0x5FA)
+SATURATION after the job       0x05FA_0001
+=============================  ======================================================
+
 The history presents the record on two new output ports,
 ``status_saturated`` and ``status_tile``, in the twelve reserved pin slots
 of its south edge. The top carries the record into the ``hclk`` domain and
@@ -681,21 +764,101 @@ crossing, its behaviour across each reset and the order of events that meet
 on it are specified in section 7 of *Cloquet-PEC dose compensator:
 interface*.
 
-10.4 Requests that meet in the history
+10.5 Record logic (ECO 2)
+-------------------------
+
+The record is set from the carry (bit 16 of the 17-bit sum ``total``) of each
+slice in the add stage of ``u_accumulate`` in every channel
+(``channel[k]``), qualified by ``add_valid``, with the word in ``add_word``
+and the slice that carried giving the tile. That tap adds a load to the
+accumulate's one-cycle loop (section 4.5). To keep the loop as it is, the
+carries may pass one register stage, so the record is set at the end of the
+add's cycle or at the end of the cycle after it. A clear that the history
+takes in the add's cycle or in the cycle after cancels the update in both
+cases.
+
+The new flops of the history are listed in the table below.
+
+====================  ==========  ===============================================================
+Flops                 Count       Rule
+====================  ==========  ===============================================================
+Armed bit             1           set by the registered ``seq_clear``, cleared while the
+                                  history's reset is asserted
+Flag and tile index   12          cleared by the registered ``seq_clear`` and while the reset is
+                                  asserted, loaded only by the first saturation while armed
+Carry stage           0 to 16     one per slice of each channel where the update lags by a
+                                  cycle, cleared like the flag
+====================  ==========  ===============================================================
+
+Every new flop sits on a leaf of the history's clock tree that no clock gate
+drives, such as the leaf of the port registers of ``seq_clear`` and
+``rst_n``. A clear or a reset therefore clocks it in every cycle, also while
+the accumulate's gated leaves are idle, and each flop holds its value
+through its data input. The clears are synchronous, because the ASAP7 scan
+flops have no reset pin, and a core reset holds the history's reset for at
+least ten cycles (section 7). Each new flop becomes an ``SDFH``
+with its ``SE`` on ``scan_en``, like every flop of the partition, and is
+stitched next to its nearest flop in chain 3 or 4, which run through the
+middle of the partition beside the pin slots. Those chains grow by the flops
+they take, and the scan shift simulation reads their lengths from the ECO
+netlist.
+
+10.6 Requests that meet in the history
 --------------------------------------
 
 A clear and a saturating add cannot meet at the top ports, because CLEAR is
 refused while a job runs and a job completes only after its last dose has
 been added. The history still orders them, and the clear wins. A saturating
-add in the cycle in which the history takes a clear command leaves the
-record at 0. A core reset in any cycle leaves the record at 0, because it
-also empties the accumulate pipeline.
+add in the cycle in which the history takes a clear command, or in the cycle
+before it, leaves the record at 0. A core reset in any cycle leaves the
+record at 0 and disarmed, because it also empties the accumulate pipeline.
+The top ports cannot reach these cases, so an assertion in ``pec_history``
+checks them: the flag rises only after a saturating add that the history
+takes at least one cycle after it took the last clear, and never while the
+record is disarmed.
 
 Saturations of the same stream beat in two or more channels take the lowest
 lane's tile. Two saturating doses of one channel come from different beats,
 so they never meet in one cycle.
 
-10.5 Verification of the ECO revision
+10.7 Limits of the ECO scripts
+------------------------------
+
+Each ECO is a script on the routed database of the base revision. Macros,
+existing pins, the clock tree and the power grid stay as they are, and ECO 2
+adds only the history's two status ports, in its reserved pin slots. The
+limits of each level are given in the table below, with the placed cells of
+the frozen routed database and 1% of them rounded down.
+
+===============  ============  ===========  ===========
+Level            Placed cells  Added cells  Moved cells
+===============  ============  ===========  ===========
+``pec_lane``     24,647        300          246
+``pec_history``  36,776        300          367
+``pec_top``      25,301        300          253
+===============  ============  ===========  ===========
+
+Cells are counted by comparing the frozen and the ECO netlist and DEF of a
+level by instance name. An added cell is an instance that the frozen netlist
+does not hold, or one whose master has changed, so a resized or swapped cell
+counts once. Inserted buffers, tie cells and the new scan flops count, and
+fill, decap and tap cells are left out. A moved cell is an instance of both
+databases whose location or orientation differs. A resized cell that keeps
+its origin is added but not moved. Removed cells are reported, not limited.
+
+The scripts run no global placement and build no new clock tree. New cells
+are legalized into free sites near their drivers and loads, and an existing
+cell moves only where the legalizer makes room for one, which counts against
+the limit. The lane's moved limit is lower than its added limit, so ECO 1
+must place most of its cells without displacing others. Routing is
+incremental. A count of ECO 2 on its RTL change gave 164 added cells in the
+history and 106 at the top. The run record of each ECO gives the added,
+removed and moved cells of each level it changes, the routing overflow before
+and after (for ECO 1 also in the apply region), and the worst setup paths
+into the apply stage's registers or the accumulate's registers before and
+after.
+
+10.8 Verification of the ECO revision
 -------------------------------------
 
 The ECO revision has its own cases, written from the reference model with

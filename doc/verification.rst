@@ -546,28 +546,37 @@ written again into ``tests/cases/eco/`` from the same seed and stimulus,
 with the expected pixels and register reads of the model's ``eco`` option.
 The base testbench never reads ``tests/cases/eco/``, so the ECO cases are
 not run on the base revision, and the base cases are not run on the ECO
-revision. Two ECO cases end with the revision's directed jobs, as listed in
+revision. Three ECO cases end with the revision's directed jobs, as listed in
 the table below.
 
 ===============  ==================================================================
 ECO case         Directed jobs after the base jobs
 ===============  ==================================================================
-``edges``        four jobs of ECO 1 with every pixel an edge, each with 32 of the
-                 128 shifts -128 to -113, -48 to 47 and 112 to 127 at level 0
-``saturation``   the saturation record through a clear, a tie of three lanes, a
-                 fabric reset and a core reset in mid-job, and idle resets with a
-                 read in their first cycle
+``edges``        eight jobs of ECO 1 with every pixel an edge, each with 32 of the
+                 256 shifts at level 0 and two or three passes of noise, until
+                 every (p, s) pair of its shifts has been applied in every pixel
+                 slot
+``r512``         the worked case of the specification (section 10.4), R = 512 and
+                 P = 9, in which lanes 2 and 3 saturate on one beat of tile row 31
+``saturation``   the saturation record through a polled clear, a tie of three
+                 lanes, a fabric reset in mid-job, idle resets with a read in
+                 their first cycle, a saturation on the last dose of a job, a
+                 polled idle core reset, a core reset in mid-job, and a job on the
+                 heat left by that reset without a clear
 ===============  ==================================================================
 
-The twelve ECO runs take about 9 s together on the build machine.
+The generator checks each directed job against its purpose in the model and
+stops when a job does not saturate, tie or cover as planned. The twelve ECO
+runs take about 16 s together on the build machine, most of it in ``r512``
+and ``saturation``.
 
 10.2 Testbench change
 ---------------------
 
-The patch maps SATURATION at 0x14 in the directed checks, so step 1 reads
-it as 0 and a write to it must get ERROR, and step 8 adds a read of
-SATURATION in the first cycle after a fabric reset, which must return 0. It
-adds the case commands in the table below.
+The patch sets the expected ID to 0x5045_4302. It maps SATURATION at 0x14 in
+the directed checks, so step 1 reads it as 0 and a write to it must get
+ERROR, and step 8 adds a read of SATURATION in the first cycle after a fabric
+reset, which must return 0. It adds the case commands in the table below.
 
 =========================================  ==============================================================
 Command                                    Action
@@ -585,28 +594,42 @@ Command                                    Action
                                            cycles, and a read of ADDR has its address phase at the
                                            first ``hclk`` edge after ``hrst_n`` rises. It must wait at
                                            least one cycle and is then checked as ``read``.
+``clear_polled OLD``                       CLEAR is written, and SATURATION and STATUS are read in
+                                           turn, back to back, until a SATURATION read follows the
+                                           first STATUS read of busy 0. OLD is the record before the
+                                           clear, and 0 the record after it.
+``core_reset_polled OLD``                  With the block idle, ``rst_n`` is held low for 40 ``clk``
+                                           cycles (15 ``hclk`` edges). SATURATION and STATUS are read
+                                           in turn, back to back, from four ``hclk`` edges before the
+                                           fall until 16 edges after the rise. OLD is the record
+                                           before the reset.
 =========================================  ==============================================================
 
 10.3 Saturation checks
 ----------------------
 
 During a run that follows a ``saturation`` command, the back-to-back status
-polls of section 4.3 read STATUS and SATURATION in turn. The checks on
-SATURATION are listed in the table below.
+polls of section 4.3 read STATUS and SATURATION in turn, and the two polled
+commands read them in the same way. The checks on SATURATION are listed in
+the table below.
 
 ===================  ================================================================
 When                 Rule
 ===================  ================================================================
-During the job       Every read returns BEFORE or AFTER, and never BEFORE again once
-                     AFTER has been read.
-After the job        Once STATUS reads busy 0, SATURATION reads AFTER.
-Core reset in a run  A read that crosses the reset may also return 0. A read right
-                     after the START of section 4.5, and another once STATUS reads
-                     core_reset 0, must return 0.
+During the job or    Every read returns BEFORE or AFTER, and never BEFORE again once
+the clear            AFTER has been read.
+After busy 0         Once a STATUS poll has read busy 0, every SATURATION read returns
+                     AFTER, and a final read after the run must return it too.
+Across a core reset  A read may also return 0. A read whose address phase is sampled
+                     at the eighth ``hclk`` edge after ``rst_n`` falls or later must
+                     return 0, and so must every read after a STATUS read of
+                     core_reset 1. A read right after the START of section 4.5, and
+                     another once STATUS reads core_reset 0, must return 0.
 Fabric reset         The rules for the job hold across it.
 ===================  ================================================================
 
-Each run prints how many polls returned BEFORE and how many AFTER.
+Each run and each polled command prints how many reads returned BEFORE and
+how many AFTER.
 
 10.4 Coverage of the revision
 -----------------------------
@@ -618,40 +641,74 @@ sources.
 =====================================  ================================================================
 Item                                   Coverage
 =====================================  ================================================================
-Every fraction value of the shift,     ``edges``: each of the 128 shifts in at least 32 edge pixels of
-both signs, halves at 4 and -4 to      every lane and slot
-124 and -124
-Clamp at 0 and 31, and r = 16          ``edges``: at least 709, 661 and 98 pixels of every lane and slot
+Every shift against every pixel        ``edges``: all 8,192 (p, s) pairs in every pixel slot, counted
+                                       over the four lanes, and at least 7,989 in every lane and slot
+                                       alone; each shift at least 70 times in every lane and slot
+Clamp at 0 and 31, and r = 16          ``edges``: at least 4,323, 3,965 and 247 pixels of every lane
+                                       and slot
 Other rounding rules                   ``edges``: truncation, a wrapped s + 4, halves rounded down and
-                                       halves rounded away from 0 change at least 3,173, 223, 759 and
-                                       363 pixels of every lane and slot
-Tile saturating mid-pass               ``saturation``: row 36 of pass 8 in the tie job, and the base
-                                       job's own first saturation
+                                       halves rounded away from 0 change at least 12,649, 492, 2,987
+                                       and 1,521 pixels of every lane and slot
+Tile saturating mid-pass               ``saturation``: row 36 of pass 9 in the tie job, and the base
+                                       job's own first saturation; ``r512``: row 500 of pass 9
+Saturation on the last dose of a job   ``saturation``: lane 0, beat 31 of the last row of pass 9, the
+                                       only saturating add of its job
 Lanes saturating in one cycle          ``saturation``: lanes 1, 2 and 3 on beat 4 of one row, lane 1
-                                       recorded, and lane 0 two beats later
+                                       recorded, and lane 0 two beats later; ``r512``: lanes 2 and 3,
+                                       lane 2 recorded
+Every bit of the index at 0 and 1      recorded indices 0x22D, 0x3F, 0x605 and 0x637 in
+                                       ``saturation`` and 0x5FA in ``r512``
 Flag held across passes and decay      ``saturation``: the base job and the tie job, whose last pass
                                        saturates another tile first
-Cleared by CLEAR and by core reset     ``saturation``: a clear after the base job, an idle core reset,
-                                       and a core reset in mid-job 200 beats after a saturation
+Cleared by CLEAR and by core reset     ``saturation``: a polled clear after the base job, an idle core
+                                       reset, a polled idle core reset, and a core reset in mid-job
+                                       200 beats after a saturation
+Record disarmed after a core reset     ``saturation``: a job without a clear after the mid-job core
+                                       reset, on tiles that the macros still hold at 65,535
 Read in the first cycle after each     ``core_reset_read`` and ``fabric_reset_read`` in
 reset                                  ``saturation``, directed step 8 in every run
 Read while the flag crosses            the polls of every ``saturation`` run, for example 3,321 reads
                                        of 0 and 554 of the record in the tie job
+Read while a clear is pending          ``clear_polled``: 3 reads of the record and 26 of 0
+Read from the eighth edge of a core    ``core_reset_polled``: 3 reads of the record and 15 of 0
+reset
 Fabric reset in mid-job                ``saturation``: 600 beats into the tie job's last pass
+ID of the revision                     directed step 1 and ``regs``
 =====================================  ================================================================
 
 A clear cannot meet a saturation at the ports, so the history's rule for that
-case is not exercised. SATURATION is not read while a clear is pending,
-because either value is allowed. The order of saturations within one cycle
-is reached through the stream order, because every lane takes a beat in the
-same cycle.
+case (section 10.6 of the specification) is left to its assertion and is not
+exercised here. The order of saturations within one cycle is reached through
+the stream order, because every lane takes a beat in the same cycle. The
+latency of the lanes is compared through the workload's figures, which read
+107 fill and 91 flush cycles in both revisions.
 
-10.5 Coverage and mutants
+10.5 Misses on the current patches
+----------------------------------
+
+The cases of section 10.4 were run on the sources that ``make eco-sources``
+builds from the current RTL patches. Every run fails at its first ID read,
+which returns 0x5045_4301 where the revision's ID is 0x5045_4302, and a case
+stops at its first failure. With the expected ID set to the base value in a
+scratch copy of the testbench and the cases, eleven runs pass and
+``saturation`` fails, as the table below lists. These misses stand until the
+RTL patches follow section 10 of the specification.
+
+==================  ===========================================================  ==============
+Run                 First failure                                                Finding
+==================  ===========================================================  ==============
+all twelve          ID reads 0x5045_4301, expected 0x5045_4302                   revision ID
+``saturation``      SATURATION reads 0x0637_0001 during the job on the heat      record armed
+                    left by the core reset, expected 0                           only by a clear
+==================  ===========================================================  ==============
+
+10.6 Coverage and mutants
 -------------------------
 
 Coverage and mutants were run once on the patched sources, with a sign-off
-configuration that differs from the top's only in its design file. Coverage
-passes with 99.8% of lines and 98.8% of branches. The mutants catch 18 of
+configuration that differs from the top's only in its design file, before
+the directed jobs of section 10.1 were extended. They have not been run
+since. Coverage passes with 99.8% of lines and 98.8% of branches. The mutants catch 18 of
 20 in control logic, which passes, and 23 of 30 over all modules, which
 misses the bar of 26. Three survivors of the full draw and both of the
 control draw are those of section 8, and the other four are listed in the

@@ -256,6 +256,23 @@ class Case:
         self.block.core_reset()
         self.reset_read("core_reset_read")
 
+    # The testbench reads SATURATION and STATUS in turn through these, so the
+    # record before them is given and 0 is expected after them.
+
+    def polled(self, command):
+        if self.busy_kind is not None:
+            raise CaseError(f"{command} while a command may be pending")
+        self.emit(f"{command} {self.block.saturation():08X}")
+
+    def clear_polled(self):
+        self.polled("clear_polled")
+        if self.block.write(pec.ADDRESS_CLEAR, 0) != pec.OKAY:
+            raise CaseError("CLEAR would be refused")
+
+    def core_reset_polled(self):
+        self.polled("core_reset_polled")
+        self.block.core_reset()
+
     def fabric_reset_read(self):
         self.block.fabric_reset()
         self.block.done_count = 0
@@ -540,6 +557,8 @@ def case_r512(eco=False):
     case.run([image], trace=trace)
     case.check_status()
     case.note(f"levels seen: {levels_seen(trace)}, heat peak {trace.heat_peak}")
+    if eco:
+        worked_saturation_job(case)
     return case
 
 
@@ -597,7 +616,7 @@ def case_regs(eco=False):
     block = case.block
 
     case.comment("reset values, read before any write")
-    case.read(pec.ADDRESS_ID, pec.ID_VALUE)
+    case.read(pec.ADDRESS_ID, case.block.id_value())
     for address in pec.COMMANDS:
         case.read(address, 0)
     case.read_registers()
@@ -627,7 +646,7 @@ def case_regs(eco=False):
         case.read(pec.ADDRESS_SATURATION, 0)
         case.write(pec.ADDRESS_SATURATION, 0xFFFFFFFF, pec.ERROR)
         case.read(pec.ADDRESS_SATURATION, 0)
-    case.read(pec.ADDRESS_ID, pec.ID_VALUE)
+    case.read(pec.ADDRESS_ID, case.block.id_value())
     case.check_status()
 
     case.comment("START with R or P out of range")
@@ -743,7 +762,7 @@ def case_fabric_reset(eco=False):
 
     case.comment("registers at reset values, heat and tables kept")
     case.check_status()
-    case.read(pec.ADDRESS_ID, pec.ID_VALUE)
+    case.read(pec.ADDRESS_ID, case.block.id_value())
     case.read_registers()
 
     case.comment("new configuration; the decay of R = 64 leaves tile row 4 alone")
@@ -911,27 +930,47 @@ def case_edges(eco=False):
 # Rounding of the ECO revision
 # =============================================================================
 
-ROUNDING_SHIFTS = np.concatenate([np.arange(-128, -112), np.arange(-48, 48), np.arange(112, 128)])
+ROUNDING_SHIFTS = np.arange(-128, 128)
+ROUNDING_PASSES = (2, 4)
 
 
 # pixels and selected shifts by lane and slot
 
 def rounding_hits(image, thresholds, entries):
+    rows = image.shape[0]
     _, direction = pec.magnitude_direction(image)
     shifts = entries[4 * pec.density_bins(image, thresholds) + direction]
-    pixels = image.reshape(64, pec.LANES, pec.STRIPE // pec.GROUP, pec.GROUP)
+    pixels = image.reshape(rows, pec.LANES, pec.STRIPE // pec.GROUP, pec.GROUP)
     shifts = shifts.reshape(pixels.shape)
     return pixels.transpose(1, 3, 0, 2).reshape(pec.LANES, pec.GROUP, -1), \
         shifts.transpose(1, 3, 0, 2).reshape(pec.LANES, pec.GROUP, -1)
 
 
 # Whole-field noise with density bins at the quantiles of its own 5 x 5 sums,
-# so every entry of the word is selected in every lane and pixel slot.
+# so every entry of the word is selected in every lane and pixel slot. Eight
+# words hold the 256 shifts. Each job takes passes until every (p, s) pair of
+# its word has been applied in every pixel slot, counted over the four lanes,
+# which are copies of one partition.
+
+def rounding_images(rng):
+    images = []
+    seen = np.zeros((pec.GROUP, pec.PIXEL_MAX + 1, pec.ENTRIES), dtype=bool)
+    while len(images) < ROUNDING_PASSES[1]:
+        images.append(rng.integers(0, 32, size=(64, pec.COLUMNS)))
+        sums = pec.density(images[0])
+        thresholds = tuple(int(np.quantile(sums, q / 8)) for q in range(1, 8))
+        pixels, selected = rounding_hits(images[-1], thresholds, np.arange(pec.ENTRIES))
+        slot = np.indices(pixels.shape)[1]
+        seen[slot, pixels, selected] = True
+        if len(images) >= ROUNDING_PASSES[0] and seen.all():
+            return images, thresholds
+    raise CaseError("a rounding job leaves (p, s) pairs out after its last pass")
+
 
 def rounding_jobs(case):
     rng = case.rng
     chunks = rng.permutation(ROUNDING_SHIFTS).reshape(-1, pec.ENTRIES)
-    pixel_hits, shift_hits = [], []
+    pairs = np.zeros((pec.LANES, pec.GROUP, pec.PIXEL_MAX + 1, len(ROUNDING_SHIFTS)), dtype=np.int64)
     variants = {"truncation": TruncatingModel, "a wrapped s + 4": WrappingRoundModel,
                 "halves rounded down": HalfDownModel, "halves rounded away from 0": HalfAwayModel}
     changed = {name: np.zeros((pec.LANES, pec.GROUP), dtype=np.int64) for name in variants}
@@ -940,34 +979,41 @@ def rounding_jobs(case):
         entries = chunk.astype(np.int8)
         case.comment(f"ECO 1 rounding, shift set {job + 1} of {len(chunks)}, every pixel an edge")
         case.commit(0, 0xF, entries)
-        image = rng.integers(0, 32, size=(64, pec.COLUMNS))
-        sums = pec.density(image)
-        thresholds = tuple(int(np.quantile(sums, q / 8)) for q in range(1, 8))
-        case.configure(rows=64, passes=1, edge=0, weights=(0,) * 9, density=thresholds)
+        images, thresholds = rounding_images(rng)
+        case.configure(rows=64, passes=len(images), edge=0, weights=(0,) * 9,
+                       density=thresholds)
         before = copy.deepcopy(case.block.core)
-        config, beats, output = case.run([image])
+        config, beats, output = case.run(images)
         case.check_status()
 
-        pixels, shifts = rounding_hits(image, thresholds, entries.astype(np.int32))
-        pixel_hits.append(pixels)
-        shift_hits.append(shifts)
+        for image in images:
+            pixels, shifts = rounding_hits(image, thresholds, entries.astype(np.int32))
+            lane, slot, _ = np.indices(pixels.shape)
+            np.add.at(pairs, (lane, slot, pixels, shifts + 128), 1)
         for name, variant in variants.items():
             other = variant(before).run_job(config, beats)
             changed[name] += (other != output).sum(axis=0)
 
-    pixels = np.concatenate(pixel_hits, axis=2)
-    shifts = np.concatenate(shift_hits, axis=2)
+    shifts = ROUNDING_SHIFTS[None, :]
+    pixels = np.arange(pec.PIXEL_MAX + 1)[:, None]
     total = pixels + pec.round_shift(shifts)
-    fewest_shift = min(int((shifts == s).sum(axis=2).min()) for s in ROUNDING_SHIFTS)
-    fewest_clamp_low = int((total < 0).sum(axis=2).min())
-    fewest_clamp_high = int((total > pec.PIXEL_MAX).sum(axis=2).min())
-    fewest_full = int(((shifts >= 124) & (pixels <= 15)).sum(axis=2).min())
+    missing = int((pairs.sum(axis=0) == 0).sum())
+    if missing:
+        raise CaseError(f"{missing} (slot, p, s) triples are never applied")
+    per_slot = pairs.sum(axis=2)
+    fewest_shift = int(per_slot.min())
+    fewest_clamp_low = int((pairs * (total < 0)).sum(axis=(2, 3)).min())
+    fewest_clamp_high = int((pairs * (total > pec.PIXEL_MAX)).sum(axis=(2, 3)).min())
+    fewest_full = int((pairs * ((shifts >= 124) & (pixels <= 15))).sum(axis=(2, 3)).min())
+    fewest_pairs = int((pairs > 0).sum(axis=(2, 3)).min())
     if min(fewest_shift, fewest_clamp_low, fewest_clamp_high, fewest_full) < 1:
         raise CaseError(f"a lane and slot misses a shift ({fewest_shift}), a clamp "
                         f"({fewest_clamp_low}, {fewest_clamp_high}) or r = 16 ({fewest_full})")
     for name, count in changed.items():
         if count.min() < 20:
             raise CaseError(f"{name} changes only {count.min()} pixels of one lane and slot")
+    case.note(f"every (p, s) pair of 32 x 256 in every pixel slot; one lane and slot alone "
+              f"holds at least {fewest_pairs} of the 8,192 pairs")
     case.note(f"fewest hits in one lane and slot: each shift {fewest_shift}, clamp at 0 "
               f"{fewest_clamp_low}, at 31 {fewest_clamp_high}, r = 16 below 31 {fewest_full}")
     case.note("fewest changed pixels in one lane and slot: " +
@@ -1117,8 +1163,8 @@ def record_jobs(case):
 
     case.comment("ECO 2: record of the job above, kept through its later passes and decays")
     case.read(pec.ADDRESS_SATURATION, first)
-    case.comment("a clear empties the record")
-    case.clear()
+    case.comment("a clear empties the record, with SATURATION read throughout the clear")
+    case.clear_polled()
     case.read(pec.ADDRESS_SATURATION, 0)
 
     # Lanes 1, 2 and 3 reach 65,535 on beat 4 of one row in the middle of
@@ -1156,6 +1202,13 @@ def record_jobs(case):
     case.clear()
     case.read(pec.ADDRESS_SATURATION, 0)
 
+    last_dose_job(case)
+    case.comment("SATURATION and STATUS read in turn through an idle core reset")
+    case.core_reset_polled()
+    case.check_status()
+    case.clear()
+    case.read(pec.ADDRESS_SATURATION, 0)
+
     case.comment(f"core reset in mid-job, {RESET_MARGIN_BEATS} beats after a tile of lane 3 "
                  "has saturated")
     images = [record_field(rng, [((3, 3, 7), FULL_TILE)]) for _ in range(9)]
@@ -1164,9 +1217,78 @@ def record_jobs(case):
     case.run(images, core_reset_after=crossing + RESET_MARGIN_BEATS)
     case.read(pec.ADDRESS_SATURATION, 0)
     case.check_status()
+    case.note(f"core reset {RESET_MARGIN_BEATS} beats after the saturation at output beat {crossing}")
+
+    # The macros still hold the heat of the interrupted job, so tile (3, 3, 7)
+    # is at 65,535, and only the disarmed record keeps this job's adds out.
+    case.comment("job on the heat left by the core reset, without a clear: weights 0, "
+                 "full tiles, the record stays 0")
+    case.configure(passes=1, weights=(0,) * 9)
+    case.run([record_field(rng, [((3, 3, 7), FULL_TILE), ((1, 0, 15), FULL_TILE)])])
+    case.check_status()
+    case.read(pec.ADDRESS_SATURATION, 0)
     case.clear()
     case.read(pec.ADDRESS_SATURATION, 0)
-    case.note(f"core reset {RESET_MARGIN_BEATS} beats after the saturation at output beat {crossing}")
+
+
+# The worked case of the specification: two tiles of the last tile row in
+# lanes 2 and 3 saturate on one beat of pass 9, and every field of the index
+# that lane 2 leaves is non-zero.
+
+WORKED_TILES = ((2, 31, 10), (3, 31, 5))
+
+
+def worked_saturation_job(case):
+    case.comment("ECO 2 worked case: R = 512, P = 9, lanes 2 and 3 saturate on one beat "
+                 "of tile row 31")
+    case.clear()
+    case.configure(rows=512, passes=9, edge=127, weights=(0,) * 9, shifts=(8, 15))
+    image = blank(512)
+    for lane, tile_row, tile_column in WORKED_TILES:
+        top, left = pec.TILE * tile_row, pec.STRIPE * lane + pec.TILE * tile_column
+        image[top:top + pec.TILE, left:left + pec.TILE] = pec.PIXEL_MAX
+    trace = pec.Trace()
+    case.run([image] * 9, trace=trace)
+    case.check_status()
+    recorded = tile_index(*WORKED_TILES[0])
+    first = trace.saturations[0]
+    same_beat = sorted(event[3] for event in trace.saturations if event[:3] == first[:3])
+    if first[:3] != (8, 500, 20) or same_beat != [2, 3] or case.block.core.saturated_tile != recorded:
+        raise CaseError(f"worked case saturates otherwise: {trace.saturations[:4]}")
+    case.read(pec.ADDRESS_SATURATION, record_value(recorded))
+    case.note(f"worked case: pass 9, row 500, beat 20, lanes 2 and 3; record {record_value(recorded):08X}")
+
+
+# The tile of lane 0 at the last tile row and column 15 is filled to 63,484
+# in eight passes, and the ninth pass brings it to 65,288 just before the
+# last group of the job, whose add of 248 is the only saturating one.
+
+LAST_DOSE_ROWS = 3
+
+
+def last_dose_job(case):
+    rng = case.rng
+    tile = (0, 3, 15)
+    case.comment("a tile saturates on the last dose of the job, lane 0, beat 31 of the last row")
+    case.configure(rows=64, passes=9, edge=127, weights=(0,) * 9, shifts=(8, 15))
+    images = [record_field(rng, [(tile, FULL_TILE)]) for _ in range(8)]
+    last = record_field(rng, [])
+    top, left = 48, pec.STRIPE * tile[0] + pec.TILE * tile[2]
+    last[top:top + 16, left:left + 16] = 0
+    last[top:top + LAST_DOSE_ROWS, left:left + 16] = 31
+    last[top + LAST_DOSE_ROWS, left + 8:left + 16] = 31
+    last[63, left:left + 16] = 31
+    images.append(last)
+    trace = pec.Trace()
+    case.run(images, trace=trace)
+    case.check_status()
+    events = trace.saturations
+    expected = (8, 63, pec.GROUPS - 1, 0, tile_index(*tile))
+    if events != [expected]:
+        raise CaseError(f"last-dose job saturates otherwise: {events[:4]}")
+    case.read(pec.ADDRESS_SATURATION, record_value(tile_index(*tile)))
+    case.note(f"last-dose job: only saturation {expected}, "
+              f"record {record_value(tile_index(*tile)):08X}")
 
 
 CASES = [

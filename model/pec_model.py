@@ -271,10 +271,16 @@ class PecModel:
         used = self.heat[:, :config.tile_rows, :]
         used -= used >> config.decay_shift
 
+    # With every built weight at 0 the levels are 0 whatever the heat, so a
+    # pass on undefined heat still has defined pixels. Its heat stays undefined.
+
+    def levels_need_heat(self, config):
+        return any(config.weights[tap] for tap in range(self.taps))
+
     # one pass over a (rows, 1024) image
 
     def run_pass(self, config, image, trace=None):
-        if self.heat is None:
+        if self.heat is None and self.levels_need_heat(config):
             raise ModelError("heat is undefined after a core reset until a clear")
         rows = config.rows
         image = np.asarray(image, dtype=np.int32)
@@ -293,7 +299,10 @@ class PecModel:
 
         for row in range(rows):
             tile_row = row // TILE
-            levels = self.tile_levels(config, tile_row)
+            if self.heat is None:
+                levels = np.zeros((LANES, TILE_COLUMNS), dtype=np.int64)
+            else:
+                levels = self.tile_levels(config, tile_row)
             pixel_levels = np.repeat(levels, TILE, axis=1)
 
             used = edge[row] & ~self.table_valid[lanes, pixel_levels]
@@ -308,13 +317,17 @@ class PecModel:
             group_doses = output[row].reshape(LANES, GROUPS, GROUP).sum(axis=2)
             tile_doses = group_doses.reshape(LANES, TILE_COLUMNS, 2).sum(axis=2)
 
+            # the record is armed only while the heat is defined
+            if self.heat is None:
+                continue
             if self.eco:
                 self.record_saturation(row, group_doses, trace)
             self.accumulate(config, tile_row, tile_doses)
             if trace is not None:
                 trace.record(row, levels, pixel_levels, edge[row], tile_doses, self.heat)
 
-        self.decay(config)
+        if self.heat is not None:
+            self.decay(config)
         return output.reshape(rows, COLUMNS)
 
     # one job of P passes, input and output as (P * R * 32, 4, 8) stream pixels
@@ -366,7 +379,8 @@ class Trace:
 # Register file
 # =============================================================================
 
-ID_VALUE = 0x50454301
+ID_VALUE     = 0x50454301
+ID_VALUE_ECO = 0x50454302
 
 ADDRESS_ID         = 0x00
 ADDRESS_STATUS     = 0x04
@@ -480,6 +494,9 @@ class PecBlock:
     def mapped(self, address):
         return address in self.registers or address in self.read_only() + COMMANDS
 
+    def id_value(self):
+        return ID_VALUE_ECO if self.eco else ID_VALUE
+
     def saturation(self):
         core = self.core
         if not core.saturated:
@@ -490,7 +507,7 @@ class PecBlock:
         if not self.mapped(address):
             return 0, 0, ERROR
         if address == ADDRESS_ID:
-            return ID_VALUE, 0xFFFFFFFF, OKAY
+            return self.id_value(), 0xFFFFFFFF, OKAY
         if address == ADDRESS_SATURATION:
             return self.saturation(), 0xFFFFFFFF, OKAY
         if address == ADDRESS_STATUS:

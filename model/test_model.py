@@ -305,11 +305,43 @@ def test_round_shift_range():
 
 
 def test_apply_rounding():
-    pixels = [20, 20, 1, 1, 2, 15, 16, 31, 0, 16, 9]
-    shifts = [12, -4, -4, -12, -28, 127, 127, 4, -128, -124, 12]
-    edge = [True] * 10 + [False]
-    assert list(pec.apply_shift(pixels, shifts, edge)) == [21, 19, 0, 0, 0, 30, 31, 31, 0, 0, 9]
-    assert list(pec.apply_shift(pixels, shifts, edge, eco=True)) == [22, 20, 1, 0, 0, 31, 31, 31, 0, 1, 9]
+    pixels = [20, 20, 1, 1, 2, 15, 16, 31, 31, 31, 0, 16, 9]
+    shifts = [12, -4, -4, -12, -28, 127, 127, 4, 8, 127, -128, -124, 12]
+    edge = [True] * 12 + [False]
+    assert list(pec.apply_shift(pixels, shifts, edge)) == [21, 19, 0, 0, 0, 30, 31, 31, 31, 31, 0, 0, 9]
+    assert list(pec.apply_shift(pixels, shifts, edge, eco=True)) == \
+        [22, 20, 1, 0, 0, 31, 31, 31, 31, 31, 0, 1, 9]
+
+
+# every shift against every pixel, against floor((s + 4) / 8) in integers
+
+def test_apply_rounding_exhaustive():
+    shifts, pixels = np.meshgrid(np.arange(-128, 128), np.arange(32), indexing="ij")
+    edge = np.ones(shifts.shape, dtype=bool)
+    expected = [[min(31, max(0, p + (s + 4) // 8)) for p in range(32)] for s in range(-128, 128)]
+    base = [[min(31, max(0, p + s // 8)) for p in range(32)] for s in range(-128, 128)]
+    assert (pec.apply_shift(pixels, shifts, edge, eco=True) == np.array(expected)).all()
+    assert (pec.apply_shift(pixels, shifts, edge) == np.array(base)).all()
+
+
+# The formula typed with an unsigned bit-select makes the sum unsigned: the
+# shift then moves in zeros and the six-bit r wraps. That reading must differ
+# from the model for every negative shift.
+
+def unsigned_reading(shift):
+    unsigned = shift & 0xFF
+    wrapped = ((unsigned >> 3) + (unsigned >> 2 & 1)) & 0x3F
+    return wrapped - 64 if wrapped & 0x20 else wrapped
+
+
+def test_round_shift_signed_operands():
+    for shift in range(-128, 128):
+        literal = unsigned_reading(shift)
+        if shift < 0:
+            assert literal != pec.round_shift(shift)
+        else:
+            assert literal == pec.round_shift(shift) or shift >= 124
+    assert unsigned_reading(-128) == 16
 
 
 def record_probe():
@@ -398,6 +430,70 @@ def test_base_keeps_no_record():
     full_tile(image, 0, 0, 0)
     model.run_pass(config, image)
     assert not model.saturated
+
+
+def test_record_disarmed_after_core_reset():
+    model, config = record_probe()
+    model.heat[3, 3, 7] = 65535
+    model.core_reset()
+    image = field(64)
+    full_tile(image, 3, 3, 7)
+    output = model.run_pass(config, image)
+    assert (output == image).all()
+    assert not model.saturated and model.heat is None
+    config.weights = (0, 1) + (0,) * 7
+    try:
+        model.run_pass(config, image)
+    except pec.ModelError:
+        pass
+    else:
+        raise AssertionError("a level was taken from undefined heat")
+    model.clear()
+    config.weights = (0,) * 9
+    model.heat[3, 3, 7] = 65535
+    model.run_pass(config, image)
+    assert model.saturated and model.saturated_tile == 3 << 9 | 3 << 4 | 7
+
+
+# With DECAY_SHIFT of 3 or less a tile at full dose never saturates, and
+# with 4 or more it saturates in pass 9 to 12.
+
+def test_saturation_needs_decay_shift_four():
+    first_pass = {}
+    for decay_shift in range(16):
+        model, config = record_probe()
+        config.decay_shift = decay_shift
+        image = field(64)
+        full_tile(image, 2, 1, 6)
+        for pass_index in range(16):
+            model.run_pass(config, image)
+            if model.saturated:
+                first_pass[decay_shift] = pass_index + 1
+                break
+    assert sorted(first_pass) == list(range(4, 16))
+    assert first_pass[4] == 12 and first_pass[5] == 10
+    assert all(first_pass[shift] == 9 for shift in range(6, 16))
+
+
+def test_worked_saturation_case():
+    block = pec.PecBlock(eco=True)
+    block.write(pec.ADDRESS_CLEAR, 0)
+    for address, value in ((pec.ADDRESS_ROWS, 512), (pec.ADDRESS_PASSES, 9),
+                           (pec.ADDRESS_EDGE, 127), (pec.ADDRESS_SHIFTS, 0xF08)):
+        assert block.write(address, value) == pec.OKAY
+    image = field(512)
+    full_tile(image, 2, 31, 10)
+    full_tile(image, 3, 31, 5)
+    beats = np.concatenate([pec.image_to_stream(image)] * 9)
+    trace = pec.Trace()
+    block.run_job(beats, trace)
+    assert trace.saturations[:2] == [(8, 500, 20, 2, 0x5FA), (8, 500, 20, 3, 0x7F5)]
+    assert block.read(pec.ADDRESS_SATURATION)[0] == 0x05FA0001
+
+
+def test_id_by_revision():
+    assert pec.PecBlock().read(pec.ADDRESS_ID)[0] == 0x50454301
+    assert pec.PecBlock(eco=True).read(pec.ADDRESS_ID)[0] == 0x50454302
 
 
 def test_saturation_register():
