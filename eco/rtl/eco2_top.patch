@@ -118,7 +118,7 @@
 +  localparam logic [1:0]  TRANS_SEQ       = 2'b11;
  
 -  localparam logic [31:0] ID_VALUE      = 32'h5045_4301;
-+  localparam logic [31:0] ID_VALUE        = 32'h5045_4301;
++  localparam logic [31:0] ID_VALUE        = 32'h5045_4302;
  
    // Taps built in the history partition. Weights of the other taps read as 0.
 -  localparam int          TAPS          = 3;
@@ -193,16 +193,14 @@
  );
  
    // ---------------------------------------------------------------------------
-@@ -91,4 +95,35 @@
+@@ -91,4 +95,30 @@
      end
    end
  
 +  // ---------------------------------------------------------------------------
 +  // Saturation record
 +  // ---------------------------------------------------------------------------
-+  logic        saturated_seen;
-+  logic        saturated_held;
-+  logic [10:0] tile_held;
++  logic saturated_seen;
 +
 +  pec_sync u_saturated_sync (
 +    .clk (hclk),
@@ -211,21 +209,18 @@
 +  );
 +
 +  // The history holds the tile from the cycle in which it sets the flag, so
-+  // the tile is stable when the synchronized flag loads it. The copy has no
-+  // fabric reset, which keeps a record across it.
++  // the tile is stable when the synchronized flag loads it, and it is loaded
++  // only once. The copy has no fabric reset, which keeps a record across it.
++  // It is cleared on core_reset_seen too, so that a read after STATUS showed
++  // core_reset returns 0 without waiting for the history's flag to cross.
 +  always_ff @(posedge hclk) begin
 +    if (!saturated_seen || core_reset_seen) begin
-+      saturated_held <= 1'b0;
-+      tile_held      <= 11'd0;
-+    end else if (!saturated_held) begin
-+      saturated_held <= 1'b1;
-+      tile_held      <= history_tile;
++      saturation_flag <= 1'b0;
++      saturation_tile <= 11'd0;
++    end else if (!saturation_flag) begin
++      saturation_flag <= 1'b1;
++      saturation_tile <= history_tile;
 +    end
 +  end
-+
-+  // The register clears one edge after core_reset_seen rises, and the read
-+  // is gated so that it shows 0 from that cycle on, as STATUS does.
-+  assign saturation_flag = saturated_held & !core_reset_seen;
-+  assign saturation_tile = tile_held & {11{!core_reset_seen}};
 +
  endmodule
