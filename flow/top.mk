@@ -163,6 +163,8 @@ top-final:
 # what the first one's new wires broke. Clock nets with more than 60 ps at
 # SS on a register pin are split: sign-off's bound is 60 ps at TT, and on
 # the wire-bound nets of run 015 the slew was nearly the same at SS and TT.
+# Every signal net is routed again on its global route, because an ECO
+# route at the top stopped on DRT-1231 twice (runs/016).
 top-fix:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
@@ -173,6 +175,7 @@ top-fix:
 	  FIX_SPEF_NAMES=1 \
 	  FIX_CLOCK_SLEW=60 \
 	  FIX_ROUNDS=2 \
+	  FIX_ROUTE_ALL=1 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_HOLD_MARGIN=6 \
 	  FIX_SETUP_MARGIN=5

@@ -291,12 +291,20 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 
   # Wires of every net on a new or resized cell are routed again, and so
   # are those of the cells beside them, whose pins the new cells can cut
-  # off: in the trial of this stage on run 015's top, the router stopped
-  # with DRT-1231 on a scan-enable pin of an untouched flop beside a new
-  # buffer.
+  # off. Where the router still finds a pin without an access point
+  # (DRT-1231, which it raises about 14 minutes in at the top), every
+  # signal wire is removed and the whole block is routed again on the
+  # global routes. FIX_ROUTE_ALL starts there: at the top, DRT-1231 stopped
+  # the router on the scan-enable pin of an untouched flop both in the
+  # trial on run 015's database and in run 016.
   set touched {}
-  foreach inst [concat $changed [neighbour_cells $changed]] {
-    destroy_wires $inst touched
+  if { [info exists ::env(FIX_ROUTE_ALL)] && $::env(FIX_ROUTE_ALL) } {
+    set route_all 1
+  } else {
+    set route_all 0
+    foreach inst [concat $changed [neighbour_cells $changed]] {
+      destroy_wires $inst touched
+    }
   }
   global_route -end_incremental
 
@@ -305,30 +313,25 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     break
   }
 
-  # A pin that still has no access point has its net's wires removed and
-  # the router runs again, up to three times
   for { set attempt 1 } { 1 } { incr attempt } {
+    if { $route_all } {
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::report "Route fix round $round: every signal net routed again"
+    }
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc_$round.rpt -verbose 0
     } message]
     if { !$failed } {
       break
     }
-    if { $attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name] } {
+    if { $route_all || ![string match *DRT-1231* $message] } {
       error $message
     }
-    set pin_name [string map {\\ ""} $pin_name]
-    set iterm [$block findITerm $pin_name]
-    if { $iterm == "NULL" } {
-      error $message
-    }
-    utl::report "Route fix round $round: no access to $pin_name, its cell and neighbours routed again"
-    global_route -start_incremental
-    destroy_wires [$iterm getInst] touched
-    foreach inst [neighbour_cells [list [$iterm getInst]]] {
-      destroy_wires $inst touched
-    }
-    global_route -end_incremental
+    set route_all 1
   }
 
   # What the round built is timed on its own wires before the next round
