@@ -505,10 +505,22 @@ signoff`` runs them after the command. They are listed in the table below.
        less 35 ps of wire. Hold across a boundary is left to the flat
        timing.
      - 254 ps
+   * - ``check-ir-partition-pins``
+     - The top grid's static drop at every partition's supply pins. Each
+       partition draws, at every M5 to M6 via of its own sign-off ir run,
+       the current that its run gives there, and the top's own cells draw
+       their sign-off power, on the top's final database with OpenROAD's
+       grid analysis. It writes the worst drop of each partition and rail
+       for ``check-ir-sum`` and fails on a missing input or a current line
+       that does not parse (seen with a cut line of the lane's
+       ``VDD.current.csv``).
+     - 2% of 0.7 V
    * - ``check-ir-sum``
-     - The worst static drop of each rail from the ir check of each level's
-       sign-off report. The top's drop plus the larger partition drop is
-       compared with the bound, because the drops add.
+     - For each partition instance and rail, the top grid's worst drop at
+       its pins (``check-ir-partition-pins``) plus the partition's own
+       worst drop from its sign-off report, compared with the bound,
+       because the drops add. It fails when a drop or a report is missing
+       (seen with one rail left out of the drop file).
      - 21 mV (3% of 0.7 V)
    * - ``check-ir-top-cells``
      - Stands in for the top's sign-off ir check, which draws each
