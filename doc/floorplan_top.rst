@@ -214,29 +214,61 @@ north bands, and M7 crosses every block.
 =============
 
 The grid is written in ``flow/pec_top/pdn.tcl``. Its layers are given in the
-table below. Offsets count from the core's lower-left corner.
+table below. Offsets give the centre of the first strap and count from the
+core's lower-left corner, or from the block's west edge for the straps over
+the partitions.
 
-=====  ===================  ==========  ============  ==========  ===========
-Layer  Use                  Width (um)  Spacing (um)  Pitch (um)  Offset (um)
-=====  ===================  ==========  ============  ==========  ===========
-M1     rails on rows        0.018       \-            0.54        0
-M2     rails on rows        0.018       \-            0.54        0
-M5     straps in the rows   0.120       0.072         5.40        0.300
-M6     straps in the rows   0.288       0.096         5.40        0.513
-M7     straps, whole die    0.544       0.480         10.80       2.000
-M8     mesh                 1.600       1.600         21.60       4.000
-M9     mesh, supply pins    1.600       1.600         21.60       4.000
-=====  ===================  ==========  ============  ==========  ===========
+=====  ========================  ==========  ============  ==========  ===========
+Layer  Use                       Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ========================  ==========  ============  ==========  ===========
+M1     rails on rows             0.018       \-            0.54        0
+M2     rails on rows             0.018       \-            0.54        0
+M5     straps in the rows        0.120       0.072         5.40        0.300
+M6     straps in the rows        0.288       0.096         5.40        0.513
+M7     straps off the blocks     0.544       0.480         10.80       2.000
+M7     straps over a lane        0.544       0.480         5.438       0.544
+M7     straps over the history   0.544       0.480         5.432       0.544
+M8     mesh                      1.600       1.600         10.80       4.000
+M9     mesh, supply pins         1.600       1.600         21.60       4.000
+M9     east pair, supply pins    1.600       1.600         \-          558.288
+=====  ========================  ==========  ============  ==========  ===========
 
 The M1 to M6 levels copy the partitions' own grid, so the top's rows look
 like a partition's. The abstracts block M5 and M6 over the partitions, so
-those straps stop at each block's edge. The M7 straps cross every block and
-land on the partitions' M6 supply pins, which run horizontally at a pitch of
-5.4 um, through a macro grid that holds only the M6 to M7 connection. The vias between M6 and M7 use a cut pitch of 0.078 um and those
-between M8 and M9 a cut pitch of 0.114 um, because the kit's default arrays
-break its via spacing rules there. The platform gives M8 and M9 no
-resistance, so ``flow/pec_top/layer_rc.tcl`` sets the extraction rules'
-values (8.4e-3 and 8.9e-3) before any drop analysis.
+those straps stop at each block's edge.
+
+Each partition has a macro grid of its own, which holds the M7 straps over
+it and their connections down to its M6 supply pins and up to M8. The
+core's M7 straps stop at the block's edge, so every lane gets the same
+pattern. The VDD and VSS pairs are spread evenly from one end of the pins to
+the other, at the pitch nearest 5.4 um (24 steps on a lane, 18 on the
+history), and one more pair stands midway in each of the two outer steps at
+either end. The outer straps lie 0.272 um inside the block's edges, over the
+ends of the pins. A lane takes 58 straps and the history 46. The history's
+grid has a halo of 0.27 um on its north side, which keeps the core's M7
+straps out of the 0.19 um between the history and the core's north edge.
+
+The straps over the partitions are this dense and M8 has half the pitch of
+M9 because a lane draws about a third of its current within 10.8 um of each
+end of its pins. The grid of run 015, with M7 at 10.8 um landing on the pins
+at a phase that changed from lane to lane and M8 at 21.6 um, dropped up to
+10.34% on VDD and 8.15% on VSS there (``check-ir-partition-pins``). Built on
+the same database in its place, this grid drops at most 1.39% and 1.33%.
+
+Over a lane the supply covers 24% of M7 and blocks about 650 of its 2,072
+M7 tracks (31%, against 13 to 14% with the 10.8 um straps alone), which
+leaves about 1,400 tracks a lane for the top's signals. M8 carries only the
+supply, which covers 30% of it.
+
+The M9 pattern ends 17.5 um short of the core's east edge, over lane 3's
+east end, so one more pair, VDD first, stands 3.2 um inside that edge. It
+adds a column of supply pins, which the package's bump map must match.
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because the kit's default arrays break its
+via spacing rules there. The platform gives M8 and M9 no resistance, so
+``flow/pec_top/layer_rc.tcl`` sets the extraction rules' values (8.4e-3 and
+8.9e-3) once the grid is built and again before the final report.
 
 The static drop is budgeted at 2.0% at the top and 1.0% in each partition,
 3% in sum. The estimate of section 7 feeds the grid from bumps on a square

@@ -8,6 +8,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
+
 # =============================================================================
 # Core grid
 # =============================================================================
@@ -16,11 +19,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+
+# The M9 pattern ends 17.5 um short of the core's east edge, over lane 3's
+# east end, so one more pair stands 3.2 um inside that edge.
+set core_width [expr { [[$block getCoreArea] dx] / $dbu }]
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 \
+  -offset [expr { $core_width - 7.200 }] -number_of_straps 1 -starts_with POWER
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # kit's cut spacing, so those connections take a wider cut pitch.
@@ -35,8 +44,45 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # =============================================================================
 
-# The partitions' abstracts block M5 and M6, so the core grid's straps on
-# those layers stop at each block, and the M7 straps land on the
-# partitions' M6 supply pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pec_lane pec_history}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+# A lane draws about a third of its current within 10.8 um of each end of
+# its M6 supply pins. Each partition therefore carries its own M7 straps:
+# VDD and VSS pairs spread evenly from one end of the pins to the other,
+# at the pitch nearest 5.4 um, and one more pair midway in each of the two
+# outer steps at either end. The macro grid keeps the core's M7 straps off
+# the partition, so every lane gets the same pattern.
+#
+# The outer straps stand 0.272 um inside the block's edges, over the pin
+# ends, which stop 0.27 um short of them. The pitch is rounded down to the
+# manufacturing grid, so that the last pair stays on the pins.
+#
+# The core's north edge lies 0.19 um above the history. The core's M7
+# straps left in that sliver came out as stubs joined by a 50 nm M8 wire,
+# so the history's grid takes a halo of one row on its north side.
+set strap_width   0.544
+set strap_spacing 0.480
+set edge_inset    0.272
+
+foreach {master halo} {
+  pec_lane    {0}
+  pec_history {0 0 0 0.27}
+} {
+  set width [expr { [[[ord::get_db] findMaster $master] getWidth] / $dbu }]
+  set first [expr { $edge_inset + $strap_width / 2 }]
+  set last  [expr { $width - $first - $strap_width - $strap_spacing }]
+  set steps [expr { round(($last - $first) / 5.4) }]
+  set pitch [expr { floor(1000 * ($last - $first) / $steps + 1e-6) / 1000 }]
+
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo $halo
+
+  add_pdn_stripe -grid $master -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $pitch -offset $first -starts_with POWER
+
+  # Ends, pitch halved
+  add_pdn_stripe -grid $master -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $pitch -offset [expr { $first + $pitch / 2 }] -number_of_straps 2 -starts_with POWER
+  add_pdn_stripe -grid $master -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $pitch -offset [expr { $last - 1.5 * $pitch }] -number_of_straps 2 -starts_with POWER
+
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $master -layers {M7 M8}
+}
