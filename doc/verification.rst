@@ -695,54 +695,87 @@ the stream order, because every lane takes a beat in the same cycle. The
 latency of the lanes is compared through the workload's figures, which read
 107 fill and 91 flush cycles in both revisions.
 
-10.5 Misses on the current patches
-----------------------------------
+10.5 Results on the current patches
+-----------------------------------
 
-The cases of section 10.4 were run on the sources that ``make eco-sources``
-builds from the current RTL patches. Every run fails at its first ID read,
-which returns 0x5045_4301 where the revision's ID is 0x5045_4302, and a case
-stops at its first failure. With the expected ID set to the base value in a
-scratch copy of the testbench and the cases, eleven runs pass and
-``saturation`` fails, as the table below lists. These misses stand until the
-RTL patches follow section 10 of the specification.
-
-==================  ===========================================================  ==============
-Run                 First failure                                                Finding
-==================  ===========================================================  ==============
-all twelve          ID reads 0x5045_4301, expected 0x5045_4302                   revision ID
-``saturation``      SATURATION reads 0x0637_0001 during the job on the heat      record armed
-                    left by the core reset, expected 0                           only by a clear
-==================  ===========================================================  ==============
+The cases of section 10.4 first ran on RTL patches that predated the
+revision's ID and the armed record. Every run then failed at its first ID
+read (0x5045_4301 where the revision's ID is 0x5045_4302), and with that
+read set aside ``saturation`` failed with SATURATION at 0x0637_0001 during
+the job on the heat left by a core reset, where 0 is expected. With the
+patches that follow section 10 of the specification, all twelve runs pass
+(``signoff run signoff/pec_top_eco.toml --only design,bench``, 14 of 14
+design items and 16 of 16 bench items), and the base revision's bench is
+unchanged.
 
 10.6 Coverage and mutants
 -------------------------
 
-Coverage and mutants were run once on the patched sources, with a sign-off
-configuration that differs from the top's only in its design file, before
-the directed jobs of section 10.1 were extended. They have not been run
-since. Coverage passes with 99.8% of lines and 98.8% of branches. The mutants catch 18 of
-20 in control logic, which passes, and 23 of 30 over all modules, which
-misses the bar of 26. Three survivors of the full draw and both of the
-control draw are those of section 8, and the other four are listed in the
-table below. None of the four is known to reach an output, but the sign-off
-did not prove it, because the design is too large for its analysis.
+Coverage and mutants were run on the sources that ``make eco-sources``
+builds from the current RTL patches, with the directed jobs of section 10.1,
+by ``signoff run signoff/pec_top_eco.toml`` with ``--only coverage`` and
+with ``--only mutants``, each with ``-j 2``. Coverage passes with 99.8% of
+lines (1,195 of 1,197) and 98.8% of branches (572 of 579). The mutant
+figures are given in the table below.
+
+=============  ========  ===  ======
+Draw           Caught    Bar  Result
+=============  ========  ===  ======
+All modules    23 of 30  26   missed
+Control logic  18 of 20  14   met
+=============  ========  ===  ======
+
+An earlier run, made before the directed jobs were extended and before the
+RTL patches were last changed, gave the same figures and the same survivors.
+Three survivors of the full draw and both of the control draw are those of
+section 8. The other four are listed in the table below. The command did not
+try any survivor for changes that no output uses, because the design is too
+large for that analysis, so none of them was replaced.
+
+No legal stimulus makes an output differ for any of the seven, so no case or
+testbench check was added, and the full draw misses its bar by three. The
+reasons rest on the RTL and on probes. These are counters on internal
+signals, added to a scratch copy of the testbench and run with the plusargs
+of all twelve runs. They are not part of the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Survivor
      - Why no run fails
-   * - ``u_lane1.u_window.u_low_far``: hold path of the macro model's read
+   * - ``u_lane1.u_window.u_low_far`` macro model: hold path of the read
        register, bit 6 stuck at 0
-     - The mutant changes the read data only in cycles without a read, and
-       no run fails with it. It was not probed further.
+     - The mutant clears bit 6 of the read data at every edge without a
+       read. The window takes the read data only when ``block_valid`` is
+       high, and ``block_valid`` is the read enable (``read_valid``) one
+       cycle later, so the data it takes always comes from a read. The
+       probes find 6,337 cycles in which the held bit is 1, in eight of the
+       twelve runs, and ``block_valid`` is low in every one.
    * - ``channel[1]`` request: north tile row clamp stuck
-     - With TAPS = 3 the N tap is not built, so the north tile row is not
-       used.
+     - With TAPS = 3 only the centre row of tap words is built, so
+       ``wanted`` and ``pending`` never hold the north row and ``head``
+       never selects the north tile. The probes count 41,740 fetches, 5,986
+       of them at tile row 0, where the mutant gives tile row 31, and no
+       cycle in which the north row is wanted. Coverage reports the north
+       arm of the ``head`` select as never taken.
    * - ``u_lane2.u_select``: bit 1 of the selected shift inverted
-     - Neither revision uses bits 1 and 0 of the shift.
+     - The apply stage reads bits 7 to 2 of each slot's shift (section 10.2
+       of the specification), and bits 1 and 0 have no other load.
    * - ``u_lane0.u_table`` macro model: chip enable stuck at 1 in the write
        condition
-     - The wrapper raises the chip enable with every write enable, so the
-       write condition is the write enable alone in both cases.
+     - The wrapper drives the chip enable as the OR of the read and write
+       enables, so ``ce_in && we_in`` equals ``we_in`` in every cycle and
+       the mutant changes no signal.
+
+The probes give the same picture as section 8 for the other survivors. The
+level queue of every lane holds at most three levels in every run. In lane 0
+a read of the table in every cycle gives another word than the table word
+in up to 6,934 cycles of a run, but in none of the 333,608 cycles whose word
+a valid group takes. Of the core resets in these runs, one (in
+``saturation``) finds the acknowledge toggle at 1, and the fabric half is in
+reset when the toggle's fall reaches it, so the mutant, which keeps the
+toggle at 1, changes nothing that is read. The 690 tap reads of
+``channel[3]`` that go out after their fetch cycle, all in runs with gaps or
+with random ``pix_out_ready``, come at most two cycles after it, and the
+fill slot equals the held one at each of them.
