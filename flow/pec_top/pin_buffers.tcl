@@ -18,6 +18,7 @@ set buffer_cell [lindex [get_lib_cells */$::env(TOP_PIN_BUFFER)] 0]
 
 set count 0
 set skipped 0
+set buffers {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -67,10 +68,18 @@ foreach inst [$block getInsts] {
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
       -location [list [expr { double($pin_x) / $units }] [expr { double($edge_y) / $units }]] \
       -buffer_name pin_buffer_ -net_name pin_buffer_net_]
-    set_dont_touch $buffer
+    lappend buffers $buffer
     incr count
   }
 }
 utl::report "Partition inputs buffered at their pins: $count, on east or west edges: $skipped"
+
+# Supply pins are joined before the buffers are held, because global_connect
+# skips a cell marked dont_touch (ODB-0383): in run 016 the 73 buffers'
+# 146 supply pins stayed on no net, and sign-off's grid check failed.
+global_connect
+foreach buffer $buffers {
+  set_dont_touch $buffer
+}
 
 detailed_placement

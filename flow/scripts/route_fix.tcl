@@ -350,7 +350,20 @@ for { set round 1 } { $round <= $rounds } { incr round } {
 # =============================================================================
 
 filler_placement $::env(FILL_CELLS)
+
+# global_connect skips cells marked dont_touch (ODB-0383), so they are
+# released around it
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
