@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::fix_scripts [file dirname [file normalize [info script]]]
 
 # The routed database, and the parasitics that sign-off extracted from it,
 # one file a corner. The result replaces the filled database, and the
@@ -167,22 +168,18 @@ proc split_slow_clock_nets { bound round } {
   return $index
 }
 
-# The stage's own extraction of its routed result, read for every corner
-# as sign-off reads its one extraction
+# The stage's own extraction of its routed result, in a session of its own
+# on the saved database, read for every corner as sign-off reads its one
+# extraction
 proc extract_stage { round } {
-  # Via resistance from the platform's RC settings (kilohms), which the
-  # technology LEF lacks
-  set stream [open $::env(PLATFORM_DIR)/setRC.tcl r]
-  foreach line [split [read $stream] "\n"] {
-    if { [regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms] } {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr { 1000.0 * $kilohms }]
-    }
-  }
-  close $stream
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(RESULTS_DIR)/fix_round_$round.odb
   set spef $::env(RESULTS_DIR)/fix_round_$round.spef
-  write_spef $spef
+  write_db $odb
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    -log $::env(LOG_DIR)/extract_round_$round.log \
+    [file join $::fix_scripts extract_spef.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
