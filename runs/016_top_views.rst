@@ -172,7 +172,17 @@ pin, which the routed tree reaches 49.9 ps after the top's mean.
 6. Sign-off of the repaired top
 ===============================
 
-``make signoff-top`` (13 jobs) ran every check on the repaired top.
+``make signoff-top`` (13 jobs) ran every check on the repaired top in 104
+minutes, drc last (97 minutes from the start). It ends in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pec_top (not signed off): 20 passed; failed: grid, routing, drc, lvs, levels; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, size, design, structure, bench, equiv, coverage, gatesim, crossings,
+placement, parasitics, corners, exceptions, constrained, power, sdc,
+macros, mutants, rtl and goals pass. The detailed router's own reports of
+both repair rounds list no marker.
 
 =============  ===============================================================
 Check          Run 016
@@ -198,12 +208,19 @@ routing        FAIL: 17,207 minimum-area faults on M2, 1,106 on M3, 1,893
                corner-spacing faults on M2 to M6 and 13 end-of-line faults;
                sign-off's note reads "no wire has a patch: extract_parasitics
                drops them, so write the database and the DEF before it"
+drc            FAIL: 24,282 V1 enclosure faults (V1.M2.EN.2), 1,034 M3 and 110
+               M2 corner-spacing faults, 19 V1 and 4 M4 spacing faults, rules
+               that stock blocks do not break, and the 13 wires below
+lvs            FAIL: 13 wires of the database on M2 missing from the GDS
+levels         FAIL: the lane's run 015 report predates the history's RTL
+               change of commit da8761b, which the check counts for every
+               level
 =============  ===============================================================
 
-Both failures are defects of this run's repair stage, which ran
-``extract_parasitics`` in its own session before writing the database,
-and of the pin buffers, which were held before their supply pins were
-joined. The stage now extracts a saved copy in a session of its own
+The routing, drc, lvs, grid and ir results come from two defects of this
+run's flow. The repair stage ran ``extract_parasitics`` in its own session
+before writing the database, and the pin buffers were held before their
+supply pins were joined. The lvs fault was not traced further. The stage now extracts a saved copy in a session of its own
 (commit b108e05), and the supply pins are joined before the buffers are
 held (commit 9678a45). With the supply pins joined in a copy of the final
 database, sign-off's grid check passes (7 of 7) and its ir check reads
@@ -342,3 +359,10 @@ The partitions' layouts are run 015's databases, unchanged in this run.
   sign it off whole.
 - Eight partition inputs stand 1 to 16 ps over the views' 50 ps, behind
   drivers that the repair may not size (the pin buffers are held).
+
+11. Continuous integration
+==========================
+
+A clean clone of commit 8e58107 ran ``.ci/run`` with an empty ``HOME`` in
+24 minutes (1,462 s) while the top's sign-off run held 13 cores: 7 steps
+passed, none failed, the ECO revision's bench among them.

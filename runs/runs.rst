@@ -63,4 +63,16 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        repair
 015   ``pec_top``      sign-off after fix     +28.8     0         -16.0     0         0      5,046 cells  015_rebuild.rst
                        (OPEN)
+016   ``pec_history``  sign-off (PASS), TAPS  +72.5     0         +6.4      0         0      4,460 cells  016_top_views.rst
+                       check
+016   ``pec_top``      detailed placement,    +141.4    0         \-        \-        \-     \-           016_top_views.rst
+                       rows cut (stopped)
+016   ``pec_top``      global route and       +4.1      0         -37.2     0         \-     \-           016_top_views.rst
+                       repair
+016   ``pec_top``      repair on the routed   +3.0      0         -35.6     0         \-     \-           016_top_views.rst
+                       top, own extraction
+016   ``pec_top``      sign-off after fix     +3.0      0         -36.4     0         0      4,812 cells  016_top_views.rst
+                       (FAIL: routing, drc)
+017   ``pec_lane``     ECO 1 on the routed    +63.8     0         +5.4      0         0      \-           017_eco1_lane.rst
+                       lane, checks run
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

@@ -22,69 +22,74 @@ is not.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, sign-off bench (runs/012) |
-| Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.5 ps, hold +6.0 ps | sign-off, runs/015 |
-| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/015 |
-| Core clock, top | 0.941 ns at SS, hold at FF | setup +28.8 ps, hold -16.0 ps, not met | sign-off after the repair on the routed database, runs/015 |
-| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/012 |
-| History outline | square at 52% | 99.900 x 99.900 um, 57.1% with macros | sign-off, runs/012 |
-| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | sign-off goal, `check-channels`, runs/013 |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.77% top | `check-slvt`, runs/015 |
-| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | `check-m6` |
-| Heating loop | 16 cycles at most | 13 cycles | `check-heating-loop` |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69%; top 6.77% at sign-off, read at the one node where the check draws a partition's current, 0.74% at the top's own cells; sum not judged (`check-ir-sum` fails without the top's figure; 0.88% + 0.74% = 1.62%) | sign-off, `check-ir-top-cells`, `check-ir-sum`, runs/015 |
-| Placed cells | about 111,000 | about 161,000: 4 x 24,647 lane, 36,776 history, 25,301 top | `check-slvt` counts on the final databases, runs/015 |
+| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, runs/016 (commit 2d19c02) |
+| Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.5 ps, hold +6.0 ps | sign-off, runs/015 (commit 0768879) |
+| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/016 (commit da8761b) |
+| Core clock, top | 0.941 ns at SS, hold at FF | setup +3.0 ps at SS; hold -36.4 ps at FF on 4 endpoints, not met | sign-off after the repair on the routed database, runs/016 (flow of commit 2d19c02, repair of e7e58c7) |
+| Flat timing | setup and hold met at SS and FF | SS met in both modes; FF hold -22.3 ps on 5 endpoints, not met | `check-flat-timing`, runs/016 |
+| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/015 |
+| History outline | square at 52% | 99.900 x 99.900 um, 57.1% with macros | sign-off goal, runs/016 |
+| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | `check-channels`, runs/016 |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.95% top | `check-slvt`, runs/016 |
+| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | `check-m6`, runs/016 |
+| Heating loop | 16 cycles at most | 13 cycles | `check-heating-loop`, runs/016 |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off, runs/015 and runs/016); top grid at the partitions' pins 10.34% on VDD in run 016's top, 1.39% with the grid of commit 63a1708 on run 015's database regridded (not yet routed); top's own cells 0.45%; sign-off's own top figure 6.69% and 6.77% at the node where it draws a partition's current (`tool:` row) | `check-ir-partition-pins`, `check-ir-top-cells`, sign-off on a copy with the pin buffers' supply pins joined, runs/016 |
+| Placed cells | about 111,000 | about 160,000: 4 x 24,647 lane, 36,776 history, 24,998 top | `check-slvt` counts on the final databases, runs/016 |
 
 ## Status
 
 The RTL is frozen at commit e4d1edb. A later RTL change needs a reason
-from a report, a review or a failing test. One change followed, in commit
-cdaaebf: the top's RTL drives each partition's `scan_in` as the layout's
+from a report, a review or a failing test. Two changes followed. In commit
+cdaaebf the top's RTL drives each partition's `scan_in` as the layout's
 chains do, because the top's equiv and rtl checks of runs/013 found those
-40 pins rewired by the chain stitching. Both checks pass since (runs/014).
+40 pins rewired by the chain stitching. In commit da8761b the history stops
+elaboration for a TAPS outside 3 to 7, which its tap-word schedule cannot
+serve; the TAPS = 3 netlist is unchanged and the history passed sign-off
+again on it (runs/016).
 
-Every level was built again from the repository on a new build machine
-in runs/015 and routed to GDS with no router markers. The lane and the
-history pass every check of a full `signoff` run in both modes (SIGNOFF
-PASS, runs/015). The top ran through every check after the repair on its
-routed database (SIGNOFF OPEN, runs/015) and is not signed off: setup,
-drc, levels and goals pass, and the misses are listed in
-`signoff/pending`, each with its figure.
+The lane and the history pass every check of a full `signoff` run in both
+modes (SIGNOFF PASS, runs/015 and runs/016). The top is not signed off. Its
+run 016 meets setup at every corner and flat setup at SS, where run 015
+missed it by 345.3 ps, but its repaired database failed sign-off's routing,
+drc, lvs and grid checks (SIGNOFF FAIL, runs/016) through two defects of
+that run's flow, which are fixed in the repository and not yet rebuilt: the repair stage extracted
+parasitics in its own session before writing the database, which dropped
+the router's patch shapes, and the pin buffers were held before their
+supply pins were joined. The top's grid was strengthened after run 016
+(commit 63a1708) and has not been routed yet. Every miss stands in
+`signoff/pending` with its figure.
 
-The top's sign-off ir check is open with a `tool:` row: it draws each
-partition's whole current at one node at the partition's centre and reads
-6.77% there (tried again with signoff 1.6d in runs/015). `check-ir-top-cells`
-stands in for it and holds the drop at the top's own cells to 2%; the drop
-that the top's grid gives at the partitions' supply pins is judged by
-neither, and `check-ir-sum` fails for want of the top's figure.
+The ECO revision (ECO 1 and ECO 2, specification section 10) is specified,
+reviewed from the requirements alone (doc/design_review.rst section 4),
+modelled, and written as patches in `eco/` that `make eco-sources` applies
+to a copy; the testbench passes all twelve runs on both revisions. ECO 1
+is scripted on the routed lane (runs/017); the rest of the ECO work is
+listed below.
 
 Open items:
 
-- Hold at the top misses by 16.0 ps at FF on 5 endpoints from lane 0's
-  history outputs to the history bus registers, whose clock passes a
-  79 ps long-wire buffer of the tree. The repair stage read +6.0 ps
-  before it routed the whole top again; the nets that it created were
-  timed without wires (EST-0027).
-- Slew at the top exceeds 320 ps on 57 pins at SS, 41 at TT and 53 at FF,
-  the worst at a cloned scan-enable driver whose parasitics the repair
-  stage could not match by name.
-- Port-register skew at the top is 68.3 ps against 47.05 ps at SS, and
-  31 output FIFO flops see a clock slew of up to 137.5 ps at TT against
-  60 ps. The repair's clock-driver sizing did not cure it: the slew is the
-  wire's (140.2 ps at SS behind a BUFx24), and its bound of 85 ps at SS,
-  taken from the lane's driver-bound pins, let most of these pins pass.
-- Flat timing across the levels (`check-flat-timing`) misses setup by
-  345.3 ps at SS into lane 3's pixel inputs, where one INVx8 drives the
-  stream bus from the west end and the pin sees 1.8 ns of slew. The
-  partitions' timing views carry no slew limit and scalar setup and hold
-  values, so neither the top's repair nor sign-off at the top sees the
-  miss. Flat hold misses by 20.1 ps at FF on the path of the top's hold
-  miss.
-- Timing-driven placement of the top stops with RSZ-2008 on a port buffer,
-  so the top is placed without timing weights.
-- Five mutants of the default draw survive (doc/verification.rst section 8).
-- The history's tap-word schedule supports TAPS 3 to 7, not 8 and 9.
-- ECO 1 needs bit 2 of each table shift, whose registers the base drops.
+- The top's tree: the port registers are not balanced as one group. The
+  register tree's east branch puts `u_stream_out/port_slot` 208 ps after
+  the mean arrival at SS, where no data-path delay closes hold (-36.4 ps
+  at FF) and setup (+24.0 ps) together, and the history's clock pin
+  arrives 49.9 ps after the top's mean. Port-register skew is 208.0 ps
+  against 47.05 ps, and 6 clock pins see up to 143.9 ps of slew at TT
+  against 60 ps.
+- Eight partition inputs see 51 to 66 ps of slew at SS against the views'
+  50 ps.
+- The top's rebuild with the corrected repair stage and the new grid, and
+  a whole sign-off run of it.
+- Sign-off's ir check at the top draws each partition's current at one
+  node (`tool:` row, 6.69% and 6.77%); `check-ir-partition-pins` stands in.
+- Mutants of the ECO revision: 23 of 30 against 26; the seven survivors
+  are reached by no legal stimulus (doc/verification.rst section 10.6), and
+  the base revision's draw catches 27 of 30.
+- ECO 1 is made on the routed lane by `make eco-lane` with 224 cells
+  added by hand and none moved (runs/017; a synthesized change took 476
+  against the limit of 300), and passes the sign-off checks run on it, but
+  the ECO lane has had no whole sign-off run. ECO 2's scripts on the
+  history and the top, the ECO revision's views and sign-off, and the
+  release are not done.
 
 ## Using the repository
 
@@ -102,20 +107,25 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make lane-check`, `make history-check` | floorplan and scan targets of a placed partition |
 | `make lane-gds`, `make history-gds`, `make top-gds` | flows to GDS, each stage from the saved database of the one before |
 | `make lane-fix`, `make history-fix`, `make top-fix` | timing repair on the routed database with sign-off's parasitics |
-| `make checks` | the project's own checks (scan shift, four-state outputs, heating loop, throughput, layout figures, drop at the top's own cells, flat timing, port skew) |
+| `make checks` | the project's own checks (scan shift, four-state outputs, heating loop, throughput, layout figures, drop at the top's own cells and at the partitions' pins, summed drop, flat timing, port skew) |
+| `make eco-sources` | the ECO revision's sources: a copy in `build/eco/src` with the patches of `eco/` applied |
+| `make handoff REVISION=base` | hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with a manifest, in `build/handoff` |
 | `make early` | `signoff --early` on every level |
 | `make signoff` | every level to GDS, every sign-off check at every level, and the own checks |
 | `bash .ci/run` | the CI test command |
 
 CI runs the model checks, the case regeneration, `signoff --only
-lock,design,bench,coverage` at every level with mutants at the top, both partition
+lock,design,bench,coverage` at every level with mutants at the top,
+`signoff --only lock,design,bench` on the ECO revision's patched copy, both partition
 flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone took 24 minutes for all of it on the 15-core build
-machine (a run on commit d91524a, in runs/015).
+clean clone of commit 8e58107 took 24 minutes for all of it on the 15-core
+build machine while a sign-off run held 13 of its cores (runs/016); the CI
+run of commit 0768879 took 16 minutes.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
-`doc/verification.rst`, `doc/design_review.rst`. Run records: `runs/`.
+`doc/verification.rst`, `doc/design_review.rst`, `doc/integration.rst`.
+Run records: `runs/`.
