@@ -49,8 +49,16 @@ history was signed off again on its run 015 database (3 jobs, 35 minutes):
 
    SIGNOFF PASS pec_history: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with setup +72.5 ps and hold +6.4 ps, as in run 015. The lane's run 015
-sign-off stands.
+with setup +72.5 ps and hold +6.4 ps, as in run 015. The top's levels
+check then found the lane's run 015 report older than that RTL change, and
+the lane was signed off again on its run 015 database after the top's run
+(6 jobs, 21 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS pec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +64.5 ps and hold +6.0 ps, as in run 015.
 
 3. Placement
 ============

@@ -73,6 +73,8 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        top, own extraction
 016   ``pec_top``      sign-off after fix     +3.0      0         -36.4     0         0      4,812 cells  016_top_views.rst
                        (FAIL: routing, drc)
+016   ``pec_lane``     sign-off (PASS)        +64.5     0         +6.0      0         0      3,212 cells  016_top_views.rst
+                       again, run 015's lane
 017   ``pec_lane``     ECO 1 on the routed    +63.8     0         +5.4      0         0      \-           017_eco1_lane.rst
                        lane, checks run
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
