@@ -24,7 +24,7 @@ is not.
 |---|---|---|---|
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, runs/016 (commit 2d19c02) |
 | Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.5 ps, hold +6.0 ps | sign-off of run 015's database, runs/016 (commit e3bfb18) |
-| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/016 (commit da8761b) |
+| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/016 (commit 2d19c02) |
 | Core clock, top | 0.941 ns at SS, hold at FF | setup +3.0 ps at SS; hold -36.4 ps at FF on 4 endpoints, not met | sign-off after the repair on the routed database, runs/016 (flow of commit 2d19c02, repair of e7e58c7) |
 | Flat timing | setup and hold met at SS and FF | SS met in both modes; FF hold -22.3 ps on 5 endpoints, not met | `check-flat-timing`, runs/016 |
 | Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/015 |
