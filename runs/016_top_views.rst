@@ -156,6 +156,11 @@ Round 2, own extraction  +3.0          -35.6         8
 Final report             +3.0          4 misses      8
 =======================  ============  ============  =============
 
+The stage's figures after its last round lie within 0.8 ps of sign-off's
+(section 6: setup +3.0 ps at SS, hold -36.4 ps at FF), where run 015's stage
+had read hold 22 ps better than sign-off, because it timed its new nets
+without wires and then routed the top again.
+
 Round 1 split four clock nets, the long-wire nets ``net7087`` to ``net7092``
 of the register tree's east branch, inserted one slew buffer and 61 hold
 buffers, and changed 67 cells. Round 2 split three of those nets again and
