@@ -377,5 +377,7 @@ The partitions' layouts are run 015's databases, unchanged in this run.
 ==========================
 
 A clean clone of commit 8e58107 ran ``.ci/run`` with an empty ``HOME`` in
-24 minutes (1,462 s) while the top's sign-off run held 13 cores: 7 steps
-passed, none failed, the ECO revision's bench among them.
+24 minutes (1,462 s) while the top's sign-off run held 13 cores, and a clean
+clone of commit 6ad86f1 in 16 minutes (961 s) with the machine nearly idle:
+7 steps passed and none failed in each, the ECO revision's bench among
+them.
