@@ -163,6 +163,7 @@ top-final:
 # what the first one's new wires broke. Clock nets with more than 60 ps at
 # SS on a register pin are split: sign-off's bound is 60 ps at TT, and on
 # the wire-bound nets of run 015 the slew was nearly the same at SS and TT.
+# Each round also balances the port registers on the parasitics it reads.
 # Every signal net is routed again on its global route, because an ECO
 # route at the top stopped on DRT-1231 twice (runs/016).
 top-fix:
@@ -177,6 +178,7 @@ top-fix:
 	  FIX_ROUNDS=2 \
 	  FIX_ROUTE_ALL=1 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
+	  FIX_ROUND_TCL=$(TOP_ROOT)/flow/pec_top/fix_round.tcl \
 	  FIX_HOLD_MARGIN=6 \
 	  FIX_SETUP_MARGIN=5
 	$(top_orfs_backend) do-6_report do-gds

@@ -2,6 +2,18 @@
 # clock_branch.tcl : partition clock branches and their delay stages
 # -----------------------------------------------------------------------------
 
+# A branch leaves its tap through a buffer and reaches the pin through
+# repeaters at most 100 um apart, the last beside the pin. At the slow
+# corner each buffer takes about 40 ps and the wire 0.3 ps/um. A branch
+# that comes out early is padded afterwards.
+proc branch_segments { distance } {
+  return [expr { max(1, int(ceil($distance / 100.0))) }]
+}
+
+proc branch_estimate { distance } {
+  return [expr { 40.0 * ([branch_segments $distance] + 1) + 0.3 * $distance }]
+}
+
 # Places a clock buffer at x y, driven by a net, and returns its output net
 proc add_clock_buffer { master name input x y } {
   set block [ord::get_db_block]

@@ -24,18 +24,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 
-# A branch leaves its tap through a buffer and reaches the pin through
-# repeaters at most 100 um apart, the last beside the pin. At the slow
-# corner each buffer takes about 40 ps and the wire 0.3 ps/um. A branch
-# that comes out early is padded below.
-proc branch_segments { distance } {
-  return [expr { max(1, int(ceil($distance / 100.0))) }]
-}
-
-proc branch_estimate { distance } {
-  return [expr { 40.0 * ([branch_segments $distance] + 1) + 0.3 * $distance }]
-}
-
 set pins {}
 foreach entry $::partition_clock_pins {
   lassign $entry name pin

@@ -110,6 +110,7 @@ remove_fillers
 # Clock nets whose register pins see more slew than FIX_CLOCK_SLEW (ps, at
 # the worst corner loaded) are split: the half of the sinks farthest from
 # the driver move to a new buffer of the driver's size at their centre.
+# A net with fewer than four sinks gets the buffer beside all of them.
 # Larger drivers did not cure such nets in run 015, whose slew the wire
 # sets (140.2 ps behind a BUFx24).
 proc split_slow_clock_nets { bound round } {
@@ -132,8 +133,8 @@ proc split_slow_clock_nets { bound round } {
         lappend sinks $iterm
       }
     }
-    if { $driver == "" || [llength $sinks] < 4 } {
-      utl::report "  $name: [llength $sinks] sinks, left as it is"
+    if { $driver == "" } {
+      utl::report "  $name: no driver, left as it is"
       continue
     }
     set origin [[$driver getInst] getLocation]
@@ -145,7 +146,10 @@ proc split_slow_clock_nets { bound round } {
       lappend ranked [list $distance $iterm $location]
     }
     set ranked [lsort -integer -decreasing -index 0 $ranked]
-    set far [lrange $ranked 0 [expr { [llength $ranked] / 2 - 1 }]]
+    set far [lrange $ranked 0 [expr { max(1, [llength $ranked] / 2) - 1 }]]
+    if { [llength $sinks] < 4 } {
+      set far $ranked
+    }
     set x 0
     set y 0
     set pins {}
@@ -257,6 +261,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   if { [info exists ::env(FIX_CLOCK_SLEW)] } {
     set split [split_slow_clock_nets $::env(FIX_CLOCK_SLEW) $round]
     utl::report "Clock nets split: $split"
+  }
+
+  # Level's own clock edits of the round
+  if { [info exists ::env(FIX_ROUND_TCL)] } {
+    set ::fix_round $round
+    source $::env(FIX_ROUND_TCL)
   }
 
   set_dont_use $delay_cells
