@@ -173,8 +173,10 @@ export TOP_FLOW_DIR          = $(TOP_FLOW)
 
 # A buffer sits in the first row beside each partition input whose driver
 # lies more than 20 um away, so that the views' 50 ps limit at the pin is
-# met by placement rather than by the repair
-export TOP_PIN_BUFFER        = BUFx4_ASAP7_75t_L
+# met by placement rather than by the repair. The buffers are held from
+# resizing, and as BUFx4 eight of them left their pins 1 to 16 ps over the
+# limit at SS (runs/016).
+export TOP_PIN_BUFFER        = BUFx6f_ASAP7_75t_L
 export TOP_PIN_BUFFER_REACH  = 20
 export TOP_PIN_BUFFER_OFFSET = 2.5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_balance.tcl
