@@ -291,7 +291,7 @@ climbs the west half of its strip and returns down the east half. No chain
 ends on a synchronizer's first stage. The chains are stitched after the
 flow's port buffering, so the script puts a buffer at each scan port that
 has none. After the clock tree each chain keeps its flops but visits them
-leaf by leaf of the tree (section 8.2). The chains of the placed top are
+leaf by leaf of the tree (section 8.3). The chains of the placed top are
 given in the table below.
 
 =======  =====  ================================================  ==========
@@ -450,7 +450,7 @@ stopped in its first timing round with RSZ-2008 (wire step options empty)
 on the buffer of an input port, in two runs with different reweighting
 points. The top is therefore placed without timing weights
 (``GPL_TIMING_DRIVEN`` = 0). Without them global route overflows at the
-output FIFO at the east end of the strip (section 8.5), and a lower
+output FIFO at the east end of the strip (section 8.6), and a lower
 density of 0.45 made it worse. The results table and the three runs above
 are from the timing-driven placement.
 
@@ -490,7 +490,7 @@ The partitions' clock pins are taken off ``clk`` before the tree is built
 (``flow/pec_top/cts_setup.tcl``). Left on, the builder puts them on one
 tree with the clock gates, treats each partition's clock tree path from its
 view as insertion delay, and balances the rest to it through delay buffers
-at the root of the free-running flops. In run 1 (section 8.5) that put the
+at the root of the free-running flops. In run 1 (section 8.6) that put the
 top's own flops up to 862 ps from the port at SS, with 288 ps of skew
 counted through the partitions' internal delay, and left 6,537 endpoints
 with hold misses at repair.
@@ -525,11 +525,47 @@ With the clock on M4 to M7 (run 013) the top's tree read about 90 ps
 slower there and the branches 10 to 20 ps slower, so the partitions came
 out 85 to 110 ps early. With the clock on M5 to M7 they lay within -15.5
 and +13.0 ps of the top's mean register arrival after global route and
-its repair (run 014). Delay stages added at that point stopped the repair
-that must follow them (EST-0104, inconsistent parasitics state), so the
-branches are not balanced again after global route.
+its repair (run 014). Delay stages added after that repair without an
+incremental global route stopped the next repair (EST-0104, inconsistent
+parasitics state), so the partitions' branches are only reported there.
+The port registers are balanced there within an incremental global route
+(section 8.2).
 
-8.2 Scan order after the tree
+8.2 Port registers
+------------------
+
+The specification's port budgets count from the mean clock arrival at the
+port registers, and every port register must lie within 5% of the period
+(47.05 ps) of that mean at each corner. A port register is one of the
+top's own registers of ``clk`` that an input port reaches or that reaches
+an output port under the functional constraints, about 658 of them. Most
+are the stream FIFOs' entry and slot registers behind 64 clock gates. The
+few free-running ones sit at the two ends of the south strip, where the
+register tree's branches differ most. In run 016 the tree put
+``u_stream_out/port_slot`` 208 ps after the group's mean at SS, which no
+data-path delay could close for hold and setup together.
+
+The group is balanced by ``flow/pec_top/port_balance.tcl``. Each port
+register's arrival is set by one unit, the clock pin of the outermost
+clock gate above it or, on the free-running tree, the register's own clock
+pin. The first call in a session takes the group's mean as the target. A
+unit whose registers arrive more than 20 ps after it is hung, with late
+free-running registers within 30 um, on the free-running tree through a
+branch of its own (a ``BUFx12`` at the tap and one beside the unit), at the
+latest tap whose estimated branch reaches the target less 10 ps. A unit
+more than 20 ps early gets ``BUFx4`` delay stages of about 25 ps each at
+SS ahead of its pin. The branch estimate is that of the partition taps.
+
+The balance runs where the arrivals can be trusted. With parasitics
+estimated from placement, run 016's tree put ``port_slot`` 54 ps early,
+against 208 ps late in sign-off, so the tree step does not balance the
+group. After global route, ``flow/pec_top/grt_balance.tcl`` hangs late
+units, pads early ones and routes the new nets incrementally. Each round
+of the repair on the routed top then balances the group again on the
+parasitics that it reads, sign-off's in the first round and its own
+extraction in the second, hanging late units in the first round only.
+
+8.3 Scan order after the tree
 -----------------------------
 
 The chains of section 4 are stitched by location before the tree exists.
@@ -561,7 +597,7 @@ Chain    Own flops   Leaf steps        Leaf steps
 9        242         117               22
 =======  ==========  ================  ===============
 
-8.3 Repair
+8.4 Repair
 ----------
 
 The constraints are then read again with ``::clock_tree_built`` set, so
@@ -572,7 +608,7 @@ The repair keeps 10 ps of setup and 10 ps of hold margin (``top-cts``,
 partition's port reads worse in flat timing than with the partition's
 views. From the tree on, the HB delay cells may be used for hold.
 
-8.4 Routing
+8.5 Routing
 -----------
 
 Signals route on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only the
@@ -598,7 +634,7 @@ M7     5%
 
 The abstracts leave a partition free only on M7 and in its two M6 bands,
 so every top-level wire that crosses a lane runs there. In the global route
-of run 2 (section 8.5) the stream buses stayed in the south strip, and 50
+of run 2 (section 8.6) the stream buses stayed in the south strip, and 50
 nets crossed the partitions, 140 of their M6 segments in the south bands, 8
 in the north bands and 68 on M7. The technology LEF
 of the kit has no antenna rules, so antenna repair is left out after global
@@ -608,7 +644,7 @@ Fill uses ``FILLER`` and ``FILLERxp5`` only. The GDS merges the partitions'
 own GDS (``ADDITIONAL_GDS``), and the fakeregfile and fakeram macros inside
 them have no layout, so the merge allows empty cells for ``fake.*``.
 
-8.5 Results
+8.6 Results
 -----------
 
 The runs that decided the tree and the routing are given in the table
@@ -682,7 +718,7 @@ The port paths into clock-gate enables that run 011 reported are gone:
 736 ps and hold by 301 ps at SS. Global route had detoured the strip's
 nets, clock nets among them, while it cleared the overflow, and the clock
 reached lane 3's FIFO groups 330 ps after the other lanes'. With the
-clock on M5 to M7 and less capacity kept back above M3 (section 8.4), and
+clock on M5 to M7 and less capacity kept back above M3 (section 8.5), and
 the repair after global route back in, the routed top of run 014 met
 setup at sign-off and missed hold by 27.4 ps at FF on 22 endpoints before
 the repair on the routed database. That repair's slew fixes took HB1xp67

@@ -216,6 +216,19 @@ top-ir: $(TOP_VIEWS)/pec_lane_power.txt $(TOP_VIEWS)/pec_history_power.txt
 	$(top_orfs) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/ir_estimate.tcl \
 	  RUN_LOG_NAME_STEM=ir_estimate
 
+# The clock tree by arrival at SS, on the final report's extraction where the
+# stage has one, else on placement parasitics
+.PHONY: top-clock-picture
+top-clock-picture:
+	mkdir -p $(TOP_ROOT)/build/flow/pec_top/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb \
+	PICTURE_SDC=$(TOP_RESULTS)/$(TOP_STAGE).sdc \
+	PICTURE_SPEF=$(TOP_RESULTS)/$(TOP_STAGE).spef \
+	PICTURE_PNG=$(TOP_ROOT)/build/flow/pec_top/pictures/pec_top_clock_$(TOP_STAGE).png \
+	QT_QPA_PLATFORM=offscreen \
+	  $(top_orfs) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/clock_picture.tcl \
+	  RUN_LOG_NAME_STEM=clock_picture
+
 # The picture is drawn by the OpenROAD GUI without a display
 TOP_STAGE ?= 3_place
 top-picture:
