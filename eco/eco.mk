@@ -44,3 +44,11 @@ eco-lane: eco-lane-synth $(ECO_LANE_BASE)/6_final.odb
 	$(call orfs_backend,pec_lane) FLOW_VARIANT=eco ECO_BASE_VARIANT=base \
 	  run RUN_SCRIPT=$(abspath eco/scripts/eco1_lane.tcl) RUN_LOG_NAME_STEM=6_eco1_lane
 	$(call orfs_backend,pec_lane) FLOW_VARIANT=eco do-6_report do-gds
+
+include eco/top.mk
+
+# =============================================================================
+# History, ECO 2
+# =============================================================================
+
+include eco/history.mk
