@@ -18,6 +18,7 @@ include eco/eco.mk
 include handoff/handoff.mk
 
 .PHONY: help model cases cases-check sim signoff signoff-lane signoff-history signoff-top early ci checks
+.PHONY: signoff-base signoff-eco signoff-lane-eco signoff-history-eco signoff-top-eco
 
 help:
 	@echo "model        reference model checks"
@@ -66,6 +67,17 @@ signoff-history:
 signoff-top:
 	$(SIGNOFF) run signoff/pec_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pec_top
 
+# The ECO revision's reports go to NAME_eco, where the hand-off and the
+# own checks of that revision read them
+signoff-lane-eco:
+	$(SIGNOFF) run signoff/pec_lane_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pec_lane_eco
+
+signoff-history-eco:
+	$(SIGNOFF) run signoff/pec_history_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pec_history_eco
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/pec_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/pec_top_eco
+
 # The parasitics that sign-off extracts from a level's routed database,
 # which its repair stage reads: a run of the parasitics check alone
 parasitics-%:
@@ -75,6 +87,8 @@ parasitics-%:
 # checks. The partitions come first, because the top reads their views, and
 # each level gets its repair on the routed database with the parasitics
 # that sign-off extracted from it. The repair stops if they are missing.
+# The ECO revision is built on the base's final databases and judged even
+# when the base misses, and the target fails if either revision did.
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) history-gds
@@ -84,7 +98,19 @@ signoff:
 	$(MAKE) top-gds
 	-$(MAKE) parasitics-pec_top
 	$(MAKE) top-fix
-	$(MAKE) -k signoff-lane signoff-history signoff-top checks
+	$(MAKE) -k signoff-base signoff-eco
+
+# Hand-off views follow from the best routed databases, signed off or not
+signoff-base:
+	$(MAKE) -k signoff-lane signoff-history signoff-top checks handoff REVISION=base
+
+# The top's ECO stage reads the ECO history's views
+signoff-eco:
+	$(MAKE) eco-lane
+	$(MAKE) eco-history
+	$(MAKE) eco-history-views
+	$(MAKE) eco-top
+	$(MAKE) -k signoff-lane-eco signoff-history-eco signoff-top-eco checks handoff REVISION=eco
 
 # The own checks run whole, and the target fails if any of them failed
 checks:

@@ -3,6 +3,9 @@
 # -----------------------------------------------------------------------------
 
 CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(CHECKS_DIR)/revision.mk
+
+SCAN_LEVELS ?= pec_lane pec_history pec_top
 
 .PHONY: check-function check-scan check-xprop check-heating-loop check-throughput
 
@@ -16,10 +19,10 @@ check-function:
 # =============================================================================
 
 # Each level from the newest of its final and placed databases
-check-scan:
+check-scan: $(CHECK_TREE_STEP)
 	@status=0; \
-	for level in pec_lane pec_history pec_top; do \
-	  $(CHECKS_DIR)/scan_shift.sh $$level || status=1; \
+	for level in $(SCAN_LEVELS); do \
+	  $(CHECK_HOME)/checks/scan_shift.sh $$level || status=1; \
 	done; \
 	exit $$status
 
@@ -27,11 +30,11 @@ check-scan:
 # RTL
 # =============================================================================
 
-check-xprop:
-	$(CHECKS_DIR)/xprop.sh
+check-xprop: $(CHECK_TREE_STEP)
+	$(CHECK_HOME)/checks/xprop.sh
 
-check-heating-loop:
-	$(CHECKS_DIR)/heating_loop.sh
+check-heating-loop: $(CHECK_TREE_STEP)
+	$(CHECK_HOME)/checks/heating_loop.sh
 
-check-throughput:
-	$(CHECKS_DIR)/throughput.sh
+check-throughput: $(CHECK_TREE_STEP)
+	$(CHECK_HOME)/checks/throughput.sh

@@ -77,4 +77,9 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        again, run 015's lane
 017   ``pec_lane``     ECO 1 on the routed    +63.8     0         +5.4      0         0      \-           017_eco1_lane.rst
                        lane, checks run
+017   ``pec_lane``     ECO 1, sign-off        +63.8     0         +5.4      0         0      3,242 cells  017_eco1_lane.rst
+                       (PASS), rebuilt
+019   ``pec_history``  ECO 2 on the routed    \-        \-        \-        \-        \-     \-           019_eco2_history.rst
+                       history, detailed
+                       route (running)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

@@ -35,3 +35,21 @@ pec_lane,setup_slack_ns,0.063479
 pec_lane,synth_cells,24747
 pec_lane,timed_endpoints,11896
 pec_lane,wire_length_um,116426
+pec_lane_eco,bench_cycles,18267
+pec_lane_eco,bench_fill_cycles,107
+pec_lane_eco,bench_flush_cycles,91
+pec_lane_eco,bench_measure_end_ns,17090
+pec_lane_eco,bench_measure_start_ns,9382.24
+pec_lane_eco,bench_throughput_gpix_s,34.006
+pec_lane_eco,cell_area_um2,3242.39
+pec_lane_eco,core_area_um2,10770.1
+pec_lane_eco,die_area_um2,10993.2
+pec_lane_eco,excepted_endpoints,0
+pec_lane_eco,exceptions,2
+pec_lane_eco,hold_slack_ns,0.005359
+pec_lane_eco,period_ns,0.941
+pec_lane_eco,power_mw,54.5335
+pec_lane_eco,setup_slack_ns,0.063823
+pec_lane_eco,synth_cells,24843
+pec_lane_eco,timed_endpoints,11928
+pec_lane_eco,wire_length_um,119721
