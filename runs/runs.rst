@@ -82,4 +82,7 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 019   ``pec_history``  ECO 2 on the routed    \-        \-        \-        \-        \-     \-           019_eco2_history.rst
                        history, detailed
                        route (running)
+020   ``pec_top``      sign-off after fix     met       0         -13.0     0         0      \-           020_rebuild_top_tree.rst
+                       (FAIL: pending rows,
+                       hold, skew, slew)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

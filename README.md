@@ -66,6 +66,13 @@ to a copy; the testbench passes all twelve runs on both revisions. ECO 1
 is scripted on the routed lane (runs/017); the rest of the ECO work is
 listed below.
 
+Run 020 rebuilt every level from a clean checkout with the port
+registers balanced as one group. Its top passes sign-off's routing, drc,
+lvs, grid and ir checks, and misses hold by 13.0 ps at FF on 37
+endpoints, port-register skew by 7.4 ps (54.4 ps against 47.05 ps) and
+slew at 9 partition inputs (runs/020). The open items below that name
+run 016 are superseded by that record and by `signoff/pending`.
+
 Open items:
 
 - The top's tree: the port registers are not balanced as one group. The
