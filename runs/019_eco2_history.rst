@@ -45,8 +45,8 @@ port through buffers alone, and none of those leaves then drives more sinks
 than the fullest leaf of the base tree. Each is stitched into chain 3 or 4
 in front of its nearest flop on those chains, which grow from 396 flops
 each to 404 (chain 3, eight carries) and 417 (chain 4, eight carries and
-the 13 flops of the record), by the stage's log and the base's chains. The twelve pins take the reserved slots of the south edge between
-``cfg_data[15]`` and ``rst_n``, on M5, 24 nm wide and 240 nm long, at the
+the 13 flops of the record), by the stage's log and the base's chains. The twelve pins take the
+reserved slots of the south edge between ``cfg_data[15]`` and ``rst_n``, on M5, 24 nm wide and 240 nm long, at the
 spacing of their neighbours.
 
 2. Rounds
@@ -89,9 +89,13 @@ new cell abuts an existing cell whose pins the router has to reach again.
 3. Result
 =========
 
-The stage's netlist edits and legalization ran as the log lines below
-show. Every added cell found a free site within 5.1 um, and no base cell
-moved.
+The stage was run again from the committed script on a base history that
+had been rebuilt from scratch (``make history-fix``), with ``make -o
+eco-sources eco-history FLOW_CORES=3 ROUTE_CORES=3``. It wrote
+``6_final.odb`` and ``6_final.gds`` of the ``eco`` variant after 41
+minutes, 34 of them in detailed route. Its edits and legalization gave the
+lines below. Every added cell found a free site within 5.1 um, and no base
+cell moved.
 
 ::
 
@@ -99,48 +103,107 @@ moved.
     ECO 2: delay cell before carry\[11\]$_SDFF_PP0_/SI, hold -1.0 ps
     ECO 2: 167 cells added, 0 moved
     ECO 2: 250 nets routed again
+    worst slack max 71.7
+    worst slack min 5.3
 
-The figures of the change against the specification's limits are given in
-the table below.
-
-==========================  ============  ===========
-Figure                      ECO 2         Limit
-==========================  ============  ===========
-Cells added                 167           300
-Cells removed               0             \-
-Cells moved                 0             367 (1%)
-Placed cells, base (015)    36,776        \-
-==========================  ============  ===========
-
-The router's first pass ended with 1,490 faults, mostly shorts and spacing
-on M2 and M3 around the changed nets, and the second with 482. In its third
-pass it stopped with the line below, on a flop that the change does not
-touch and that has no new cell within 2 um.
+The detailed router converged this time, and no pin went without an
+access point, so the retry on DRT-1231 was not used. Its passes ended
+with 1,314, 313, 312, 31 and 0 faults. The base had been rebuilt, and the
+earlier stop may depend on its exact placement or on the router's thread
+count, so this run does not show that the fault cannot come back. The
+retry stays in the script for that case.
 
 ::
 
-    [ERROR DRT-1231] Pin channel\[0\].u_channel/u_level/sum_carry\[17\]$_DFFE_PP_/SI
-    does not have access point
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:38:40, elapsed time = 00:33:53, memory = 9403.55 (MB)
 
-The stage then removed the wires of the 66 nets on that flop and the cells
-beside it and started the router again, which repeats its pin access and
-every pass. Each pass over the die took about 27 minutes on 3 threads
-beside the top's runs.
+The figures of the change, from sign-off's frozen and goals checks, are
+given in the table below against the specification's limits. Sign-off
+counts 476 nets whose wiring differs from the base's, where the stage
+removed the wires of 250, because the router also moved neighbours.
 
-4. Not done
+==========================  ============  ===============
+Figure                      ECO 2         Limit
+==========================  ============  ===============
+Cells added                 167           300
+Cells removed, resized      0, 0          \-
+Cells moved                 0             367 (1%)
+Nets rerouted               476           \-
+Placed cells, base          36,777        \-
+Placed cells, ECO 2         36,944        \-
+==========================  ============  ===============
+
+4. Sign-off
 ===========
 
-- The stage had not finished when this record was written: the router's
-  second attempt was running, so no final database, GDS or timing of the
-  ECO history exists from this version of the stage.
-- No sign-off run of ``pec_history_eco`` on the final database:
-  equivalence with the patched RTL, frozen, slack and every layout check
-  are open, so the level is not signed off. Of the sign-off checks that
-  need only the sources, lock, design, bench, coverage and mutants passed
-  (``build/signoff/eco_history_function``, 5 of 5).
-- The scan shift simulation of the ECO netlist was not run, and neither
-  were the utilization, SLVT and M6 checks of the ECO history.
-- The incremental global route prints no overflow, and the worst setup
-  paths into the accumulate's registers were not compared. In the base
-  sign-off run (016) the worst such path from a register had +218.3 ps
-  (``channel[2].u_channel/u_accumulate/last_result[55]``).
+``signoff run signoff/pec_history_eco.toml -j 3 --out
+build/signoff/pec_history_eco`` ran every check on this database. Every
+check passed but ``record``, since ``runs/signoff.csv`` had no row for the
+configuration yet:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 328 s
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pec_history_eco: run once with --record, and commit it
+    SIGNOFF FAIL pec_history_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The same command with ``--record``, into the same folder, wrote the
+revision's 18 rows and ended in a pass:
+
+::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pec_history_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst slack of each corner in the first of those runs is given in the
+table below, against the sign-off run of the rebuilt base history
+(``signoff run signoff/pec_history.toml``, report in
+``build/signoff/pec_history``, SIGNOFF PASS). Both are in mode ``func``,
+with sign-off's own extraction.
+
+===================  ============  ============
+Figure               Base          ECO 2
+===================  ============  ============
+Setup, SS            +71.7 ps      +70.8 ps
+Setup, TT            +149.7 ps     +149.5 ps
+Setup, FF            +190.3 ps     +189.8 ps
+Hold, SS             +27.1 ps      +28.3 ps
+Hold, TT             +16.1 ps      +14.8 ps
+Hold, FF             +5.2 ps       +5.3 ps
+Router markers       0             0
+Static drop, VDD     0.69%         0.70%
+Cell area            4,459.9 um2   4,484.6 um2
+Wire                 130,810 um    135,184 um
+Power                48.58 mW      48.64 mW
+===================  ============  ============
+
+The worst setup path at SS is the base's own ``hist_dose[31]`` to
+``channel[3].u_channel/u_accumulate/entry_dose[7]``, and the worst hold at
+FF is the base's ``u_clear/word[0]`` to the address of a macro. No path of
+the record is the worst in any corner. In the stage's own timing the new
+carry flops had +244.8 ps or more of setup at D, and the record's flops
++28.1 ps or more of hold.
+
+The scan shift simulation was run on the ECO database from a scratch tree
+of links (``checks/scan_shift.sh pec_history`` with the ``eco``
+``6_final.odb``, in ``build/signoff/eco_history_scan``) and passed:
+
+::
+
+    SCAN SHIFT PASS pec_history 6_final: 8 chains of 395 396 395 404 417 395 396 396 stages, 3194 in all = 3194 flops
+
+5. Not done
+===========
+
+- The utilization, SLVT and M6 checks of the ECO revision were not run.
+- The stage ran once in this version. Its DRT-1231 retry was not
+  exercised, and whether the fault of the earlier attempt recurs on
+  another base was not tried.
+- The mutant run left six survivors in the patched RTL
+  (``mutants_percent`` 86.7), which the check passed. They were not
+  looked at here.

@@ -79,9 +79,8 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        lane, checks run
 017   ``pec_lane``     ECO 1, sign-off        +63.8     0         +5.4      0         0      3,242 cells  017_eco1_lane.rst
                        (PASS), rebuilt
-019   ``pec_history``  ECO 2 on the routed    \-        \-        \-        \-        \-     \-           019_eco2_history.rst
-                       history, detailed
-                       route (running)
+019   ``pec_history``  ECO 2, sign-off        +70.8     0         +5.3      0         0      4,485 cells  019_eco2_history.rst
+                       (PASS), rebuilt base
 020   ``pec_top``      sign-off after fix     met       0         -13.0     0         0      \-           020_rebuild_top_tree.rst
                        (FAIL: pending rows,
                        hold, skew, slew)

@@ -17,6 +17,24 @@ pec_history,setup_slack_ns,0.074501
 pec_history,synth_cells,35071
 pec_history,timed_endpoints,13486
 pec_history,wire_length_um,130042
+pec_history_eco,bench_cycles,18267
+pec_history_eco,bench_fill_cycles,107
+pec_history_eco,bench_flush_cycles,91
+pec_history_eco,bench_measure_end_ns,17090
+pec_history_eco,bench_measure_start_ns,9382.24
+pec_history_eco,bench_throughput_gpix_s,34.006
+pec_history_eco,cell_area_um2,4484.62
+pec_history_eco,core_area_um2,9845.58
+pec_history_eco,die_area_um2,9980.01
+pec_history_eco,excepted_endpoints,0
+pec_history_eco,exceptions,2
+pec_history_eco,hold_slack_ns,0.005328
+pec_history_eco,period_ns,0.941
+pec_history_eco,power_mw,48.6387
+pec_history_eco,setup_slack_ns,0.07079
+pec_history_eco,synth_cells,35192
+pec_history_eco,timed_endpoints,13626
+pec_history_eco,wire_length_um,135184
 pec_lane,bench_cycles,18216
 pec_lane,bench_fill_cycles,107
 pec_lane,bench_flush_cycles,91

@@ -76,7 +76,7 @@ the edge is now status_tile[10] instead of cfg_data[15]. The carry, armed \
 and status flops are the record's new registers, which hang as sinks on \
 existing leaves of the free clock."""
 
-# At most 300 added cells, and at most 1% of the base's 36,776 placed cells
+# At most 300 added cells, and at most 1% of the base's 36,777 placed cells
 # moved
 [[goal]]
 figure = "cells_added"
