@@ -45,10 +45,14 @@ check_floorplan = run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
 route_report = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_report.tcl \
 	RUN_LOG_NAME_STEM=route_report
 
+# The repair script. OpenROAD reads a script as it runs it, so a copy
+# (FIX_SCRIPT=...) keeps a long run apart from edits to the repository's.
+FIX_SCRIPT ?= $(FLOW_ROOT)/flow/scripts/route_fix.tcl
+
 # Repair on the routed database with sign-off's parasitics of it. The hold
 # margin covers the 4 to 6 ps by which hold inside a block reads worse in
 # flat timing than alone.
-route_fix = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_fix.tcl \
+route_fix = run RUN_SCRIPT=$(FIX_SCRIPT) \
 	RUN_LOG_NAME_STEM=route_fix \
 	FIX_SPEF_DIR=$(FLOW_ROOT)/build/signoff/$(1)/parasitics \
 	FIX_SPEF_WC=SS.spef \

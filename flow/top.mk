@@ -163,20 +163,29 @@ top-final:
 # what the first one's new wires broke. Clock nets with more than 60 ps at
 # SS on a register pin are split: sign-off's bound is 60 ps at TT, and on
 # the wire-bound nets of run 015 the slew was nearly the same at SS and TT.
-# Each round also balances the port registers on the parasitics it reads.
-# Every signal net is routed again on its global route, because an ECO
-# route at the top stopped on DRT-1231 twice (runs/016).
+# Each round also balances the port registers on the parasitics it reads,
+# and the leaf nets that the balance makes are judged for slew as well.
+# Every signal net but the clock nets that the round left as they were is
+# routed again on its global route, because an ECO route at the top
+# stopped on DRT-1231 twice (runs/016), and routing the clock nets again
+# too moved hold by up to 20 ps between the repair and its extraction
+# (runs/020). Hold endpoints that the repair leaves get a delay cell at
+# the register where setup keeps 30 ps, and a third round is allowed for
+# what the second one's wires move.
 top-fix:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
-	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_fix.tcl \
+	  RUN_SCRIPT=$(FIX_SCRIPT) \
 	  RUN_LOG_NAME_STEM=route_fix \
 	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
 	  FIX_SPEF_WC=SS.spef \
 	  FIX_SPEF_BC=FF.spef \
 	  FIX_SPEF_NAMES=1 \
 	  FIX_CLOCK_SLEW=60 \
-	  FIX_ROUNDS=2 \
+	  FIX_ROUNDS=3 \
 	  FIX_ROUTE_ALL=1 \
+	  FIX_KEEP_CLOCK_WIRES=1 \
+	  FIX_HOLD_MEND=1 \
+	  FIX_HOLD_MEND_SETUP=30 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_ROUND_TCL=$(TOP_ROOT)/flow/pec_top/fix_round.tcl \
 	  FIX_HOLD_MARGIN=6 \

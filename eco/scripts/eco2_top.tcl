@@ -1226,12 +1226,24 @@ utl::report "ECO 2: [llength $::added] cells added, [llength $removed] removed, 
 # Wires of every net that gained or lost a pin are routed again. With
 # ECO_ROUTE_ALL, every signal net is routed again on its global route, as
 # in the top's repair stage.
+# With ECO_KEEP_CLOCK_WIRES, clock nets that the change left as they were
+# keep their wires, so that the base's clock arrivals and its hold stand:
+# the top's repair stage lost up to 20 ps of hold when its clock nets were
+# routed again too (runs/020).
 if { $::env(ECO_ROUTE_ALL) } {
+  set kept 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      touch $net
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
     }
+    if { [info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)
+         && [$net getSigType] == "CLOCK" && ![dict exists $::touched [$net getName]] } {
+      incr kept
+      continue
+    }
+    touch $net
   }
+  utl::report "ECO 2: $kept clock nets keep their wires"
 }
 foreach net [dict values $::touched] {
   set wire [$net getWire]

@@ -159,7 +159,15 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 # above the strip, global route left setup at -60.6 ps, on a stream bus
 # net to lane 3 that one INVx4 drives over 104 fF, and hold at -53.0 ps
 # (runs/014), which this repair is for.
-export SKIP_INCREMENTAL_REPAIR = 0
+#
+# The flow's own repair runs right after global route, ahead of the
+# post-route hook, so in run 020 it added hold buffers against the port
+# registers' arrivals before the balance moved them (setup -157.1 ps and
+# hold -134.0 ps on the routed top before its repair). The flow's repair
+# is therefore skipped, and grt_balance.tcl runs the same repair after
+# the balance (TOP_GRT_REPAIR).
+export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_REPAIR          = 1
 
 # Capacity kept back by layer, read by route_layers.tcl. M2 and M3 carry
 # the cells' pin access in the south strip, so global route is pushed up,
@@ -172,10 +180,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_grt.tcl
 export TOP_FLOW_DIR          = $(TOP_FLOW)
 
 # A buffer sits in the first row beside each partition input whose driver
-# lies more than 20 um away, so that the views' 50 ps limit at the pin is
-# met by placement rather than by the repair. The buffers are held from
-# resizing, and as BUFx4 eight of them left their pins 1 to 16 ps over the
-# limit at SS (runs/016).
+# or any other load on its net lies more than 20 um away, so that the
+# views' 50 ps limit at the pin is met by placement rather than by the
+# repair. The buffers are held from resizing, and as BUFx4 eight of them
+# left their pins 1 to 16 ps over the limit at SS (runs/016).
 export TOP_PIN_BUFFER        = BUFx6f_ASAP7_75t_L
 export TOP_PIN_BUFFER_REACH  = 20
 export TOP_PIN_BUFFER_OFFSET = 2.5

@@ -6,7 +6,8 @@
 # south edge cross the channels between lanes, which hold no rows, and the
 # repair's buffers there were legalized back into the south strip: after
 # placement 103 pins were over their limit, the worst at 289 ps (runs/016).
-# Each input whose driver lies more than TOP_PIN_BUFFER_REACH um away gets
+# Each input whose driver or any other load lies more than
+# TOP_PIN_BUFFER_REACH um away gets
 # a buffer in the first row outside the partition's edge, below the pin on
 # the south edge and above it on the north edge. Inputs on the east and
 # west edges face the channels and keep their nets.
@@ -45,9 +46,19 @@ foreach inst [$block getInsts] {
     set pin_box [$iterm getBBox]
     set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-    set driver_box [$driver getBBox]
-    set distance [expr { abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) \
-      + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y) }]
+    # The farthest other cell pin on the net counts, not only the driver:
+    # in run 020 lane 1's scan enable was driven from beside its pin by a
+    # buffer that also drove an ICG 45 um away, and the pin read 102.2 ps
+    # at SS against the view's 50 ps
+    set distance 0
+    foreach other [$net getITerms] {
+      if { $other == $iterm } {
+        continue
+      }
+      set other_box [$other getBBox]
+      set distance [expr { max($distance, abs(([$other_box xMin] + [$other_box xMax]) / 2 - $pin_x) \
+        + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $pin_y)) }]
+    }
     if { $distance <= $reach } {
       continue
     }

@@ -163,9 +163,15 @@ proc split_slow_clock_nets { bound round } {
     set location [list [expr { double($x) / [llength $far] / $units }] \
       [expr { double($y) / [llength $far] / $units }]]
     set master [[[$driver getInst] getMaster] getName]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pins \
       -location $location -buffer_name clock_split_${round}_$index \
-      -net_name clock_split_net_${round}_$index
+      -net_name clock_split_net_${round}_$index]
+    # The new leaf is a clock net, whose wire a later round keeps
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
     utl::report "  $name: [llength $far] of [llength $sinks] sinks to clock_split_${round}_$index ($master)"
     incr index
   }
@@ -230,6 +236,97 @@ proc neighbour_cells { cells } {
   return [dict values $found]
 }
 
+# insert_buffer -location legalizes the new cell at once, and in a session
+# whose detailed placer holds no grid yet it crashed (SIGSEGV in
+# dpl::Opendp::pointOffMacro, SIGFPE without a location). A legalization
+# with every placed cell locked builds that grid and moves nothing.
+proc init_legalizer { } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Hold endpoints that repair_timing leaves under the margin (RSZ-0064, or
+# paths that it judged by the wrong wires) get a delay cell in front of
+# the register's data pin, where the pin's setup slack at every corner
+# keeps FIX_HOLD_MEND_SETUP ps (the slow corner's delay of the cell
+# included). The cells are placed beside the register and legalized with
+# the round's other new cells. Up to four passes, one cell per endpoint
+# and pass, each pass timed again. In run 020 the top's last round left
+# 37 endpoints of the output FIFO 13.0 ps short.
+proc mend_hold { margin setup_keep round } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+  set total 0
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    # The paths' endpoints and slacks are read first, because a setup
+    # query starts a new search, which frees the paths found (a crash in
+    # sta::Properties::getProperty on the next one)
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set candidates {}
+    foreach end $ends {
+      lassign $end pin hold
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if { $setup == "INF" || $setup < $setup_keep } {
+        continue
+      }
+      lappend candidates [list $pin $inst $hold $setup]
+    }
+    if { [llength $candidates] == 0 } {
+      break
+    }
+    set index 0
+    foreach candidate $candidates {
+      lassign $candidate pin inst hold setup
+      set location [$inst getLocation]
+      set failed [catch {
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+          -location [list [expr { double([lindex $location 0]) / $units }] \
+                          [expr { double([lindex $location 1]) / $units }]] \
+          -buffer_name hold_mend_${round}_${pass}_$index \
+          -net_name hold_mend_net_${round}_${pass}_$index
+      } message]
+      if { $failed } {
+        utl::report "  hold mend: [get_full_name $pin] left as it is: $message"
+        continue
+      }
+      incr index
+    }
+    incr total $index
+    utl::report "Hold mend round $round pass $pass: $index delay cells on [llength $candidates] endpoints under $margin ps"
+    if { $index == 0 } {
+      break
+    }
+  }
+  report_worst_slack -min -digits 1
+  return $total
+}
+
 # Removes the wires of every signal net on a cell, once each
 proc destroy_wires { inst touched_name } {
   upvar $touched_name touched
@@ -258,6 +355,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   global_route -start_incremental
 
+  if { [info exists ::env(FIX_CLOCK_SLEW)] || [info exists ::env(FIX_HOLD_MEND)] } {
+    init_legalizer
+  }
   if { [info exists ::env(FIX_CLOCK_SLEW)] } {
     set split [split_slow_clock_nets $::env(FIX_CLOCK_SLEW) $round]
     utl::report "Clock nets split: $split"
@@ -267,12 +367,22 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   if { [info exists ::env(FIX_ROUND_TCL)] } {
     set ::fix_round $round
     source $::env(FIX_ROUND_TCL)
+    # The level's clock edits make new leaf nets, which are judged too: in
+    # run 020 six register pins of the top read 244 ps at TT after the
+    # port-register balance of the last round had moved them
+    if { [info exists ::env(FIX_CLOCK_SLEW)] } {
+      set split [split_slow_clock_nets $::env(FIX_CLOCK_SLEW) ${round}b]
+      utl::report "Clock nets split after the level's clock edits: $split"
+    }
   }
 
   set_dont_use $delay_cells
   repair_design -verbose
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
+  if { [info exists ::env(FIX_HOLD_MEND)] && $::env(FIX_HOLD_MEND) } {
+    mend_hold $::env(FIX_HOLD_MARGIN) $::env(FIX_HOLD_MEND_SETUP) $round
+  }
   set_dont_use $delay_cells
   repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
 
@@ -304,9 +414,22 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # global routes. FIX_ROUTE_ALL starts there: at the top, DRT-1231 stopped
   # the router on the scan-enable pin of an untouched flop both in the
   # trial on run 015's database and in run 016.
+  #
+  # With FIX_KEEP_CLOCK_WIRES, the clock nets that the round left as they
+  # were keep their wires when every other signal net is routed again. In
+  # run 020 the whole top was routed again in each round, its clock nets
+  # too, and the last round's hold repair to +6 ps ended at -13.0 ps on its
+  # own extraction. Should the router stop on DRT-1231 all the same, the
+  # clock nets are routed again as well.
   set touched {}
   if { [info exists ::env(FIX_ROUTE_ALL)] && $::env(FIX_ROUTE_ALL) } {
     set route_all 1
+    if { [info exists ::env(FIX_KEEP_CLOCK_WIRES)] && $::env(FIX_KEEP_CLOCK_WIRES) } {
+      set route_all 2
+      foreach inst $changed {
+        destroy_wires $inst touched
+      }
+    }
   } else {
     set route_all 0
     foreach inst [concat $changed [neighbour_cells $changed]] {
@@ -321,13 +444,26 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   for { set attempt 1 } { 1 } { incr attempt } {
-    if { $route_all } {
+    if { $route_all == 1 } {
       foreach net [$block getNets] {
         if { ![$net isSpecial] && [$net getWire] != "NULL" } {
           odb::dbWire_destroy [$net getWire]
         }
       }
       utl::report "Route fix round $round: every signal net routed again"
+    } elseif { $route_all == 2 } {
+      set kept 0
+      foreach net [$block getNets] {
+        if { [$net isSpecial] || [$net getWire] == "NULL" } {
+          continue
+        }
+        if { [$net getSigType] == "CLOCK" } {
+          incr kept
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::report "Route fix round $round: every signal net routed again but $kept clock nets that the round left as they were"
     }
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_route_fix_drc_$round.rpt -verbose 0
@@ -335,7 +471,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     if { !$failed } {
       break
     }
-    if { $route_all || ![string match *DRT-1231* $message] } {
+    if { $route_all == 1 || ![string match *DRT-1231* $message] } {
       error $message
     }
     set route_all 1
