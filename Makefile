@@ -98,6 +98,8 @@ signoff:
 	$(MAKE) top-gds
 	-$(MAKE) parasitics-pec_top
 	$(MAKE) top-fix
+	-$(MAKE) parasitics-pec_top
+	$(MAKE) top-fix-final
 	$(MAKE) -k signoff-base signoff-eco
 
 # Hand-off views follow from the best routed databases, signed off or not

@@ -132,7 +132,7 @@ top_orfs_backend = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	HOLD_SLACK_MARGIN=10 \
 	DONT_USE_CELLS='$(TOP_DONT_USE_BACKEND)'
 
-.PHONY: top-cts top-grt top-route top-final top-fix top-route-report top-gds
+.PHONY: top-cts top-grt top-route top-final top-fix top-fix-final top-scan-end-fix top-route-report top-gds
 
 # Views, then every stage in order
 top-gds: top-abstracts top-place
@@ -169,27 +169,65 @@ top-final:
 # routed again on its global route, because an ECO route at the top
 # stopped on DRT-1231 twice (runs/016), and routing the clock nets again
 # too moved hold by up to 20 ps between the repair and its extraction
-# (runs/020). Hold endpoints that the repair leaves get a delay cell at
-# the register where setup keeps 30 ps, and a third round is allowed for
-# what the second one's wires move.
-top-fix:
-	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
-	  RUN_SCRIPT=$(FIX_SCRIPT) \
-	  RUN_LOG_NAME_STEM=route_fix \
-	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
+# (runs/020). Only the first round routes every signal net again; the
+# later ones route the nets that they changed and their neighbours' nets
+# but the neighbours' clock nets, because each round that routed every
+# net again lost 9 to 18 ps of hold against its repair (runs/021). Hold
+# endpoints that the repair leaves get a delay cell at the register where
+# setup keeps 30 ps, and a third round is allowed for what the second
+# one's wires move. Slew is repaired with 5% in hand, and partition inputs
+# over 45 ps get a buffer at the pin (runs/021: three pins 0.1 to 5.3 ps
+# over their limits stood through three rounds).
+TOP_FIX_ARGS = \
 	  FIX_SPEF_WC=SS.spef \
 	  FIX_SPEF_BC=FF.spef \
 	  FIX_SPEF_NAMES=1 \
 	  FIX_CLOCK_SLEW=60 \
-	  FIX_ROUNDS=3 \
-	  FIX_ROUTE_ALL=1 \
 	  FIX_KEEP_CLOCK_WIRES=1 \
 	  FIX_HOLD_MEND=1 \
 	  FIX_HOLD_MEND_SETUP=30 \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_ROUND_TCL=$(TOP_ROOT)/flow/pec_top/fix_round.tcl \
 	  FIX_HOLD_MARGIN=6 \
-	  FIX_SETUP_MARGIN=5
+	  FIX_SETUP_MARGIN=5 \
+	  FIX_SLEW_MARGIN=5 \
+	  FIX_PIN_SLEW=45 \
+	  FIX_PIN_SLEW_BUFFER=BUFx4f_ASAP7_75t_L
+
+top-fix:
+	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
+	  RUN_SCRIPT=$(FIX_SCRIPT) \
+	  RUN_LOG_NAME_STEM=route_fix \
+	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
+	  FIX_ROUNDS=3 \
+	  FIX_ROUTE_ALL=1 \
+	  FIX_ROUTE_ALL_ROUNDS=1 \
+	  $(TOP_FIX_ARGS)
+	$(top_orfs_backend) do-6_report do-gds
+	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
+	  RUN_LOG_NAME_STEM=route_report
+
+# Two more rounds on the repaired top, with sign-off's parasitics of it
+# (make parasitics-pec_top first), each routing only what it changed. In
+# run 021 the repair's last round read -2.7 ps of hold on its own
+# extraction after routing every net again.
+top-fix-final:
+	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
+	  RUN_SCRIPT=$(FIX_SCRIPT) \
+	  RUN_LOG_NAME_STEM=route_fix_final \
+	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
+	  FIX_ROUNDS=2 \
+	  $(TOP_FIX_ARGS)
+	$(top_orfs_backend) do-6_report do-gds
+	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
+	  RUN_LOG_NAME_STEM=route_report
+
+# Puts back the functional loads that the scan reorder of runs before
+# commit of scan_end_fix.tcl moved onto a chain's new last flop (runs/021)
+top-scan-end-fix:
+	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/scan_end_fix.tcl \
+	  RUN_LOG_NAME_STEM=scan_end_fix \
+	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl
 	$(top_orfs_backend) do-6_report do-gds
 	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
 	  RUN_LOG_NAME_STEM=route_report

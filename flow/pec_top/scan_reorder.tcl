@@ -110,6 +110,13 @@ for { set chain 0 } { $chain < 10 } { incr chain } {
   }
 
   # The chain ends at the first buffer before scan_out, or at the port
+  # The pin that the new last flop is to drive: the input of the buffer
+  # nearest the last flop on the way to scan_out, but only through nets
+  # that feed nothing else. A buffer whose output also feeds functional
+  # logic stays on the old flop: in run 021 the long-wire buffer that fed
+  # both the core reset synchronizer's inverter and scan_out was hung on
+  # another flop, and sign-off's rtl check found the reset's next states
+  # changed (runs/021).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set end_pin $port
   set end_net [$port getNet]
@@ -118,11 +125,21 @@ for { set chain 0 } { $chain < 10 } { incr chain } {
     if { ![string match BUF* [[$inst getMaster] getName]] } {
       break
     }
+    set sinks [expr { [llength [$end_net getITerms]] - 1 + [llength [$end_net getBTerms]] }]
+    if { $sinks > 1 } {
+      break
+    }
     set end_pin [$inst findITerm A]
     set end_net [$end_pin getNet]
   }
-  if { $end_net != [[[lindex $flops end] findITerm QN] getNet] } {
-    error "scan chain $chain: scan_out is not reached from its last flop"
+  # That net must lie on the last flop's output, through buffers
+  set net $end_net
+  while { $net != [[[lindex $flops end] findITerm QN] getNet] } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      error "scan chain $chain: scan_out is not reached from its last flop"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
 
   # Leaves in nearest order from the chain's start, flops in nearest order

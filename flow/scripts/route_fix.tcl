@@ -255,6 +255,51 @@ proc init_legalizer { } {
   }
 }
 
+# Inputs of hardened blocks whose slew at the worst corner loaded is over
+# FIX_PIN_SLEW ps get a buffer of FIX_PIN_SLEW_BUFFER beside the pin.
+# repair_design judges a net by its driver's limit and left such pins over
+# the views' 50 ps: in run 021 an INVx1 two microns from a lane's pin gave
+# it 55.3 ps at SS through all three rounds.
+proc mend_pin_slew { bound round } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */$::env(FIX_PIN_SLEW_BUFFER)] 0]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || [$net getSigType] == "CLOCK" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if { [get_property $pin slew_max] > $bound } {
+        lappend pins [list $pin $iterm]
+      }
+    }
+  }
+  set index 0
+  foreach entry $pins {
+    lassign $entry pin iterm
+    set box [$iterm getBBox]
+    set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }] \
+                       [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]]
+    set failed [catch {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name pin_slew_${round}_$index -net_name pin_slew_net_${round}_$index
+    } message]
+    if { $failed } {
+      utl::report "  pin slew: [get_full_name $pin] left as it is: $message"
+      continue
+    }
+    incr index
+  }
+  utl::report "Pin slew round $round: $index buffers at [llength $pins] block inputs over $bound ps"
+  return $index
+}
+
 # Hold endpoints that repair_timing leaves under the margin (RSZ-0064, or
 # paths that it judged by the wrong wires) get a delay cell in front of
 # the register's data pin, where the pin's setup slack at every corner
@@ -327,12 +372,16 @@ proc mend_hold { margin setup_keep round } {
   return $total
 }
 
-# Removes the wires of every signal net on a cell, once each
-proc destroy_wires { inst touched_name } {
+# Removes the wires of every signal net on a cell, once each, and with
+# keep_clock set, of every one but its clock nets
+proc destroy_wires { inst touched_name { keep_clock 0 } } {
   upvar $touched_name touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    if { $keep_clock && [$net getSigType] == "CLOCK" } {
       continue
     }
     dict set touched [$net getName] 1
@@ -355,7 +404,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
   global_route -start_incremental
 
-  if { [info exists ::env(FIX_CLOCK_SLEW)] || [info exists ::env(FIX_HOLD_MEND)] } {
+  if { [info exists ::env(FIX_CLOCK_SLEW)] || [info exists ::env(FIX_HOLD_MEND)] || [info exists ::env(FIX_PIN_SLEW)] } {
     init_legalizer
   }
   if { [info exists ::env(FIX_CLOCK_SLEW)] } {
@@ -377,7 +426,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   }
 
   set_dont_use $delay_cells
-  repair_design -verbose
+  if { [info exists ::env(FIX_SLEW_MARGIN)] } {
+    repair_design -verbose -slew_margin $::env(FIX_SLEW_MARGIN)
+  } else {
+    repair_design -verbose
+  }
+  if { [info exists ::env(FIX_PIN_SLEW)] } {
+    mend_pin_slew $::env(FIX_PIN_SLEW) $round
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
   if { [info exists ::env(FIX_HOLD_MEND)] && $::env(FIX_HOLD_MEND) } {
@@ -421,8 +477,15 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # too, and the last round's hold repair to +6 ps ended at -13.0 ps on its
   # own extraction. Should the router stop on DRT-1231 all the same, the
   # clock nets are routed again as well.
+  #
+  # With FIX_ROUTE_ALL_ROUNDS, the rounds after that many route only the
+  # nets that they changed and their neighbours' nets: in run 021 each
+  # round that routed every signal net again ended 9 to 18 ps of hold below
+  # its repair (+6.1 ps repaired, -12.3 ps on its own extraction), while
+  # the later rounds changed only 4 to 6 cells.
   set touched {}
-  if { [info exists ::env(FIX_ROUTE_ALL)] && $::env(FIX_ROUTE_ALL) } {
+  set route_all_rounds [expr { [info exists ::env(FIX_ROUTE_ALL_ROUNDS)] ? $::env(FIX_ROUTE_ALL_ROUNDS) : $rounds }]
+  if { [info exists ::env(FIX_ROUTE_ALL)] && $::env(FIX_ROUTE_ALL) && $round <= $route_all_rounds } {
     set route_all 1
     if { [info exists ::env(FIX_KEEP_CLOCK_WIRES)] && $::env(FIX_KEEP_CLOCK_WIRES) } {
       set route_all 2
@@ -431,10 +494,18 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       }
     }
   } else {
+    # The cells beside the changed ones keep the wires of their clock
+    # nets with FIX_KEEP_CLOCK_WIRES: a leaf net routed again moves the
+    # arrival at every register on it
     set route_all 0
-    foreach inst [concat $changed [neighbour_cells $changed]] {
+    set keep_clock [expr { [info exists ::env(FIX_KEEP_CLOCK_WIRES)] && $::env(FIX_KEEP_CLOCK_WIRES) }]
+    foreach inst $changed {
       destroy_wires $inst touched
     }
+    foreach inst [neighbour_cells $changed] {
+      destroy_wires $inst touched $keep_clock
+    }
+    utl::report "Route fix round $round: [dict size $touched] nets routed again"
   }
   global_route -end_incremental
 
@@ -474,7 +545,14 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     if { $route_all == 1 || ![string match *DRT-1231* $message] } {
       error $message
     }
-    set route_all 1
+    # Changed nets alone, then every net but the untouched clock nets,
+    # then every net
+    if { $route_all == 0 && [info exists ::env(FIX_KEEP_CLOCK_WIRES)] && $::env(FIX_KEEP_CLOCK_WIRES) } {
+      set route_all 2
+    } else {
+      set route_all 1
+    }
+    utl::report "Route fix round $round: DRT-1231, routed again with route_all $route_all"
   }
 
   # What the round built is timed on its own wires before the next round
