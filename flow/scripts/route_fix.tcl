@@ -300,6 +300,64 @@ proc mend_pin_slew { bound round } {
   return $index
 }
 
+# Pins over their slew limit that repair_design leaves, because it judges
+# a net at its driver and not at the far end of its wire, get a stronger
+# driver: a buffer or inverter two sizes up. In run 021 a BUFx2 that
+# drives 35 scan-enable pins over 57 um left the farthest at 321.2 ps
+# against 320 ps through five rounds.
+proc mend_load_slew { round } {
+  set larger [dict create \
+    BUFx2 BUFx4f BUFx3 BUFx4f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10 \
+    BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f \
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 INVx4 INVx6 INVx5 INVx8 INVx6 INVx8 INVx8 INVx11]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set done {}
+  set count 0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      utl::report "  load slew: $name not found, left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [lsearch -exact $done [$inst getName]] >= 0 || [$inst isDoNotTouch] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size kind vt] || ![dict exists $larger $size] } {
+      utl::report "  load slew: $name driven by $master, left as it is"
+      continue
+    }
+    set cell [get_lib_cells -quiet */[dict get $larger $size]_ASAP7_75t_$vt]
+    if { $cell == "" } {
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $cell 0]
+    lappend done [$inst getName]
+    incr count
+    utl::report "  load slew: $name, [$inst getName] $master to [dict get $larger $size]_ASAP7_75t_$vt"
+  }
+  utl::report "Load slew round $round: $count drivers made stronger"
+  return $count
+}
+
 # Hold endpoints that repair_timing leaves under the margin (RSZ-0064, or
 # paths that it judged by the wrong wires) get a delay cell in front of
 # the register's data pin, where the pin's setup slack at every corner
@@ -425,22 +483,39 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     }
   }
 
-  set_dont_use $delay_cells
-  if { [info exists ::env(FIX_SLEW_MARGIN)] } {
-    repair_design -verbose -slew_margin $::env(FIX_SLEW_MARGIN)
-  } else {
-    repair_design -verbose
+  # A later round whose repair cannot build its nets' trees from the
+  # global routes ends the repair, and the routing of the round before
+  # stands: in run 021 the second round of the final stage stopped with
+  # RSZ-0074 on a net that the first round had routed again
+  set repair_failed [catch {
+    set_dont_use $delay_cells
+    if { [info exists ::env(FIX_SLEW_MARGIN)] } {
+      repair_design -verbose -slew_margin $::env(FIX_SLEW_MARGIN)
+    } else {
+      repair_design -verbose
+    }
+    if { [info exists ::env(FIX_PIN_SLEW)] } {
+      mend_pin_slew $::env(FIX_PIN_SLEW) $round
+    }
+    if { [info exists ::env(FIX_LOAD_SLEW)] && $::env(FIX_LOAD_SLEW) } {
+      mend_load_slew $round
+    }
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
+    if { [info exists ::env(FIX_HOLD_MEND)] && $::env(FIX_HOLD_MEND) } {
+      mend_hold $::env(FIX_HOLD_MARGIN) $::env(FIX_HOLD_MEND_SETUP) $round
+    }
+    set_dont_use $delay_cells
+    repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
+  } message]
+  if { $repair_failed } {
+    if { $round == 1 } {
+      error $message
+    }
+    utl::warn FLW 5 "Route fix round $round: repair stopped ($message), the routing of round [expr { $round - 1 }] stands"
+    global_route -end_incremental
+    break
   }
-  if { [info exists ::env(FIX_PIN_SLEW)] } {
-    mend_pin_slew $::env(FIX_PIN_SLEW) $round
-  }
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -setup_margin 0 -verbose
-  if { [info exists ::env(FIX_HOLD_MEND)] && $::env(FIX_HOLD_MEND) } {
-    mend_hold $::env(FIX_HOLD_MARGIN) $::env(FIX_HOLD_MEND_SETUP) $round
-  }
-  set_dont_use $delay_cells
-  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
 
   set changed {}
   foreach inst [$block getInsts] {
