@@ -24,10 +24,13 @@ signed off only by a SIGNOFF PASS of the ``signoff`` command.
 ===============  ========  =============================================  ========
 Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
-``pec_lane``     base      SIGNOFF PASS                                   015
-``pec_history``  base      SIGNOFF PASS                                   015
-``pec_top``      base      SIGNOFF OPEN, not signed off (section 10)      015
-all levels       ECO       not built, not signed off                      \-
+``pec_lane``     base      SIGNOFF PASS                                   021
+``pec_history``  base      SIGNOFF PASS                                   021
+``pec_top``      base      not signed off: clocks and ir miss (section    021
+                           10)
+``pec_lane``     ECO       SIGNOFF PASS                                   021
+``pec_history``  ECO       SIGNOFF PASS                                   021
+``pec_top``      ECO       no whole sign-off run (section 10)             021
 ===============  ========  =============================================  ========
 
 2. Instantiation
@@ -329,8 +332,8 @@ Routing over the block              blocked on M1 to M9 by the top's view, and b
 ==================================  ==========================================================
 
 The top's view is written with the partitions' views of the same revision
-and corner in place of their netlists. Flat timing across the levels finds setup and
-hold misses that the views do not show (section 10).
+and corner in place of their netlists. Flat timing across the levels
+met setup and hold in run 021 (section 10).
 
 The three SPEF files of a level are sign-off's extraction. The kit's
 extraction rules have one corner, so the three files are identical, and
@@ -392,45 +395,36 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 10. Open misses
 ===============
 
-The top is not signed off. Its sign-off in run 015 ended in SIGNOFF OPEN,
-and the project's checks found misses across the levels. Each open item
-of the sign-off pending list is given in the table below with its figure.
-All figures are from run 015.
+The top is not signed off in either revision. The open items of the
+sign-off pending list are given in the table below with their figures,
+all from run 021 (commit 34d1973).
 
 ==================  =================================================================
 Item                Figure
 ==================  =================================================================
-Top slack           Hold -16.0 ps at FF on 5 endpoints (-36.4 ps in all) and -5.6 ps
-                    at TT on 2, from ``u_lane0/hist_dose_tile[6]`` to
-                    ``u_hist_bus/history_dose_tile[6]``, whose capture clock passes
-                    a long-wire buffer of the tree (79 ps at FF). Setup is met
-                    (+28.8 ps at SS).
-Top electrical      Slew over 320 ps on 57 pins at SS, 41 at TT and 53 at FF, worst
-                    501.2 ps at SS at the scan enable of ``clone_1_u_command/_984_``
-                    and 446.6 ps at ``u_stream_out/_15776_/SE``. Loads are within
-                    their limits.
-Top clocks          Port-register skew 68.3 ps at SS against 47.05 ps, with 320 of
-                    655 port registers over. Clock-pin slew 137.5 ps at TT against
-                    60 ps on 31 of 8,162 pins, the worst at
-                    ``u_stream_out/memory[6][127]``, where the wire of its clock net
-                    sets the slew (140.2 ps at SS behind a BUFx24).
-Top drop            Not judged. Sign-off's ir check draws each partition's current
-                    at one node at its centre and reads 6.69% on VDD and 6.77% on
-                    VSS there, which is a fault of the command. The project's check
-                    reads 0.74% at the top's cells.
-Top record          No sign-off figures of the top are recorded as a reference while
-                    it misses.
-Flat timing         Setup -345.3 ps at SS on 14 endpoints (-2,205 ps in all), from
-                    ``u_stream_in/lane_data[156]`` to
-                    ``u_lane3/u_input/in_data[36]``, where one INVx8 drives
-                    109.9 fF and the pin sees 1,804 ps of slew. Setup -116.5 ps at
-                    FF on 4 endpoints, hold -20.1 ps at FF on 6 and -5.9 ps at SS
-                    on 2.
-Drop sum            Not judged, for want of the top's figure. The lane's 0.88% and
-                    the 0.74% at the top's cells give 1.62% against 3%.
+Top clocks          Port-register skew 57.96 ps at SS against 47.05 ps
+                    (``u_stream_in/entry_data[50]`` at 483.8 ps, mean 541.7 ps,
+                    160 of 656 port registers over). The repair stage's own timing
+                    of the same registers spans 515.6 to 547.1 ps; the cause of
+                    the difference is not settled. Clock-pin slew is met.
+Top drop            Sign-off reads 3.22% on VSS and 2.87% on VDD at the node where
+                    it draws lane 1's current, against 2%. The project's checks
+                    read 1.39% at the partitions' supply pins, 0.53% at the top's
+                    own cells and 2.24% summed with a partition's own drop,
+                    against 3%.
+Top record          No sign-off figures of the top are recorded as a reference
+                    while it misses.
+ECO top             A sign-off run of every check but drc (left out for time)
+                    misses the port-register skew (58.66 ps) and the drop
+                    (3.23%), as the base does, and one load
+                    (``u_ahb/_4309_/Y``, 25.34 fF against 23.04 fF at FF). Its
+                    lvs passes on the GDS written again (run 021); its drc has
+                    not been run.
 ==================  =================================================================
 
-The flat timing misses lie inside the block but are not visible in its
-Liberty view, because the partitions' views hold scalar setup and hold
-values (section 8.1). Chip timing with the delivered views therefore does
-not show them.
+Setup, hold, slew and load at the top pass sign-off, and flat timing
+across the levels meets setup and hold at SS and FF in both modes (run
+021). The partitions' views carry scalar setup and hold values at their
+pins (section 8.1), so chip timing with the delivered views does not
+show paths inside a partition; flat timing is the project's check of
+them.

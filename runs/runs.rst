@@ -84,4 +84,19 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 020   ``pec_top``      sign-off after fix     met       0         -13.0     0         0      \-           020_rebuild_top_tree.rst
                        (FAIL: pending rows,
                        hold, skew, slew)
+021   ``pec_lane``     sign-off (PASS),       +64.5     0         +6.0      0         0      3,212 cells  021_rebuild_top_repair.rst
+                       rebuilt
+021   ``pec_history``  sign-off (PASS),       +71.2     0         +6.4      0         0      4,460 cells  021_rebuild_top_repair.rst
+                       rebuilt
+021   ``pec_top``      global route, repair   +9.8      0         -3.2      0         \-     \-           021_rebuild_top_repair.rst
+                       after the balance
+021   ``pec_top``      repair on the routed   +18.1     0         +6.3      0         0      \-           021_rebuild_top_repair.rst
+                       top, final stage
+021   ``pec_top``      sign-off after fix     +11.4     0         +6.3      0         0      4,816 cells  021_rebuild_top_repair.rst
+                       (FAIL: ir; OPEN:
+                       port skew)
+021   ``pec_lane``     ECO 1, sign-off        +63.4     0         +5.2      0         0      3,242 cells  021_rebuild_top_repair.rst
+                       (PASS)
+021   ``pec_history``  ECO 2, sign-off        +71.0     0         +6.5      0         0      4,485 cells  021_rebuild_top_repair.rst
+                       (PASS)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

@@ -18,10 +18,16 @@ PARTITION_VIEWS  := $(PEC_ROOT)/build/flow/pec_top/views
 
 # The lanes and the history are hardened blocks, known to the top only by
 # the abstracts of their placed databases.
+# The ECO revision names the history's views of its own database
+# (TOP_HISTORY_VIEWS) rather than setting ADDITIONAL_LEFS on the command
+# line, which would drop the LEFs of the other threshold voltages that the
+# platform adds to it: in run 021 the ECO top's GDS then lost its SLVT
+# cells, and sign-off's lvs found 666 cells missing.
+TOP_HISTORY_VIEWS ?= $(PARTITION_VIEWS)
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/pec_lane.lef \
-                         $(PARTITION_VIEWS)/pec_history.lef
+                         $(TOP_HISTORY_VIEWS)/pec_history.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/pec_lane_slow.lib \
-                         $(PARTITION_VIEWS)/pec_history_slow.lib
+                         $(TOP_HISTORY_VIEWS)/pec_history_slow.lib
 
 # The first Vt listed gives the flops and clock buffers
 export ASAP7_USE_VT = LVT SLVT
@@ -30,7 +36,7 @@ export CORNERS      = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                       $(PARTITION_VIEWS)/pec_lane_fast.lib \
-                      $(PARTITION_VIEWS)/pec_history_fast.lib
+                      $(TOP_HISTORY_VIEWS)/pec_history_fast.lib
 
 # =============================================================================
 # Synthesis
@@ -201,8 +207,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The partitions' own GDS is merged in. Their fakeregfile and fakeram
 # macros have no layout, so those cells stay empty.
 export FILL_CELLS      = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-export ADDITIONAL_GDS  = $(PEC_ROOT)/build/flow/pec_lane/results/asap7/pec_lane/base/6_final.gds \
-                         $(PEC_ROOT)/build/flow/pec_history/results/asap7/pec_history/base/6_final.gds
+TOP_PARTITION_VARIANT ?= base
+export ADDITIONAL_GDS  = $(PEC_ROOT)/build/flow/pec_lane/results/asap7/pec_lane/$(TOP_PARTITION_VARIANT)/6_final.gds \
+                         $(PEC_ROOT)/build/flow/pec_history/results/asap7/pec_history/$(TOP_PARTITION_VARIANT)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # =============================================================================

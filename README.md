@@ -10,93 +10,81 @@ pass and returns the level to the lanes. The block is built in ASAP7 at
 0.941 ns (1.0627 GHz) from four `pec_lane` partitions, one `pec_history`
 partition and the `pec_top` level, with 24 SRAM macros.
 
-![routed lane partition](runs/pictures/pec_lane_012.png)
+![routed lane partition, run 021](runs/pictures/pec_lane_021.png)
 
 ## Targets and results
 
 The table lists each target of the requirements with the latest measured
-figure and the run that gave it. Timing is sign-off's, from the routed and
-extracted database at SS and FF; paths through the SRAM models rest on
-typical-only views, so they are estimates. Both partitions are signed off; the top
-is not.
+figure, the run that gave it and the commit of the flow. Timing is
+sign-off's, from the routed and extracted database at SS and FF; paths
+through the SRAM models rest on typical-only views, so they are estimates.
+Run 021 rebuilt every level of both revisions from commits 9028ca3 and
+5179fad (runs/021_rebuild_top_repair.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | `check-throughput`, runs/016 (commit 2d19c02) |
-| Core clock, lane | 0.941 ns at SS, hold at FF | setup +64.5 ps, hold +6.0 ps | sign-off of run 015's database, runs/016 (commit e3bfb18) |
-| Core clock, history | 0.941 ns at SS, hold at FF | setup +72.5 ps, hold +6.4 ps | sign-off, runs/016 (commit 2d19c02) |
-| Core clock, top | 0.941 ns at SS, hold at FF | setup +3.0 ps at SS; hold -36.4 ps at FF on 4 endpoints, not met | sign-off after the repair on the routed database, runs/016 (flow of commit 2d19c02, repair of e7e58c7) |
-| Flat timing | setup and hold met at SS and FF | SS met in both modes; FF hold -22.3 ps on 5 endpoints, not met | `check-flat-timing`, runs/016 |
-| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um | sign-off goal, runs/015 |
-| History outline | square at 52% | 99.900 x 99.900 um, 57.1% with macros | sign-off goal, runs/016 |
-| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | `check-channels`, runs/016 |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 1.95% top | `check-slvt`, runs/016 |
-| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | `check-m6`, runs/016 |
-| Heating loop | 16 cycles at most | 13 cycles | `check-heating-loop`, runs/016 |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off, runs/015 and runs/016); top grid at the partitions' pins 10.34% on VDD in run 016's top, 1.39% with the grid of commit 63a1708 on run 015's database regridded (not yet routed); top's own cells 0.45%; sign-off's own top figure 6.69% and 6.77% at the node where it draws a partition's current (`tool:` row) | `check-ir-partition-pins`, `check-ir-top-cells`, sign-off on a copy with the pin buffers' supply pins joined, runs/016 |
-| Placed cells | about 111,000 | about 160,000: 4 x 24,647 lane, 36,776 history, 24,998 top | `check-slvt` counts on the final databases, runs/016 |
+| Target | Limit | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.0 ps | PASS, setup +63.4 ps, hold +5.2 ps | runs/021 (commit 9028ca3) |
+| Sign-off, history | SIGNOFF PASS | PASS, setup +71.2 ps, hold +6.4 ps | PASS, setup +71.0 ps, hold +6.5 ps | runs/021 (commit 9028ca3) |
+| Sign-off, top | SIGNOFF PASS | not signed off: clocks (port-register skew 57.96 ps) and ir (3.22%) miss; sign-off's setup +11.4 ps at SS and hold +6.3 ps at FF | no whole run; a run of every check but drc misses clocks (port-register skew 58.66 ps), ir (3.23%) and electrical (one load 25.34 fF against 23.04 fF), and lvs on a GDS since written again (lvs alone then passes) | runs/021 (commit 34d1973) |
+| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved; history 167 added, 0 moved; top 194 added, 61 removed, 0 moved | runs/021 |
+| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/021 |
+| Flat timing | setup and hold met at SS and FF | met: setup +3.9 ps SS, +203.7 ps FF; hold +11.7 ps SS, +6.3 ps FF, both modes | met: setup +2.6 ps SS, +204.3 ps FF; hold +12.1 ps SS, +6.5 ps FF | `check-flat-timing`, runs/021 |
+| Port-register skew | 5% of the period (47.05 ps) | 57.96 ps at SS, not met | 58.66 ps at SS, not met | sign-off's clocks check, runs/021 |
+| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um, 37.0% of the core | same | `check-utilization`, runs/021 |
+| History outline | square at 52% | 99.900 x 99.900 um, 51.6% | same | `check-utilization`, runs/021 |
+| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | same | `check-channels`, runs/021 |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.71% top | 0.30% lane, 0.30% history, 0.71% top | `check-slvt`, runs/021 |
+| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | 95.0% lane, 99.9% history | `check-m6`, runs/021 |
+| Heating loop | 16 cycles at most | 13 cycles | 13 cycles | `check-heating-loop`, runs/021 |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off); top grid at the partitions' pins 1.39%, top's cells 0.53%, summed 2.24% (own checks); sign-off's top figure 3.22%, not met | top grid at the partitions' pins 1.39%, top's cells 0.53%, summed 2.23% (own checks); sign-off's top figure 3.23%, not met | sign-off's ir check and `check-ir-*`, runs/021 |
+| Placed cells | about 111,000 | 4 x 24,647 lane, 36,776 history, 24,967 top | ECO adds 224 per lane, 167 history, 194 top | `check-slvt` counts, runs/021 |
 
 ## Status
 
-The RTL is frozen at commit e4d1edb. A later RTL change needs a reason
-from a report, a review or a failing test. Two changes followed. In commit
-cdaaebf the top's RTL drives each partition's `scan_in` as the layout's
-chains do, because the top's equiv and rtl checks of runs/013 found those
-40 pins rewired by the chain stitching. In commit da8761b the history stops
-elaboration for a TAPS outside 3 to 7, which its tap-word schedule cannot
-serve; the TAPS = 3 netlist is unchanged and the history passed sign-off
-again on it (runs/016).
+Release 1.0 is not declared. The lane and the history of both revisions
+are signed off (SIGNOFF PASS, run 021). The top of the base revision is not
+signed off, and the top of the ECO revision has no whole sign-off run.
+Every open item stands in `signoff/pending` with its figure, and run 021's
+record gives the tool's lines, causes and fixes.
 
-The lane and the history pass every check of a full `signoff` run in both
-modes (SIGNOFF PASS, runs/015 and runs/016). The top is not signed off. Its
-run 016 meets setup at every corner and flat setup at SS, where run 015
-missed it by 345.3 ps, but its repaired database failed sign-off's routing,
-drc, lvs and grid checks (SIGNOFF FAIL, runs/016) through two defects of
-that run's flow, which are fixed in the repository and not yet rebuilt: the repair stage extracted
-parasitics in its own session before writing the database, which dropped
-the router's patch shapes, and the pin buffers were held before their
-supply pins were joined. The top's grid was strengthened after run 016
-(commit 63a1708) and has not been routed yet. Every miss stands in
-`signoff/pending` with its figure.
+The RTL is frozen at commit e4d1edb, with the two later changes that
+runs/013 and runs/016 give (the top's `scan_in` wiring and the TAPS range
+check). The ECO revision (ECO 1 and ECO 2, specification section 10) is
+kept as patches in `eco/`, applied by `make eco-sources`, and made on the
+base's routed databases by one scripted stage a level.
 
-The ECO revision (ECO 1 and ECO 2, specification section 10) is specified,
-reviewed from the requirements alone (doc/design_review.rst section 4),
-modelled, and written as patches in `eco/` that `make eco-sources` applies
-to a copy; the testbench passes all twelve runs on both revisions. ECO 1
-is scripted on the routed lane (runs/017); the rest of the ECO work is
-listed below.
-
-Run 020 rebuilt every level from a clean checkout with the port
-registers balanced as one group. Its top passes sign-off's routing, drc,
-lvs, grid and ir checks, and misses hold by 13.0 ps at FF on 37
-endpoints, port-register skew by 7.4 ps (54.4 ps against 47.05 ps) and
-slew at 9 partition inputs (runs/020). The open items below that name
-run 016 are superseded by that record and by `signoff/pending`.
+Run 021 rebuilt both revisions on a new build machine. The top's repair
+after global route now follows the port-register balance, the repair on
+the routed top routes only what its later rounds change, and a final
+repair stage runs on sign-off's parasitics of the repaired top. Against
+run 020, the top's sign-off now passes slack (setup +11.4 ps at SS, hold
++6.3 ps at FF), electrical, clock-pin slew, rtl, routing,
+lvs and grid. A fault of the scan reorder after the clock tree, which had
+moved the reset synchronizer's output buffer onto another flop, was found
+by sign-off's rtl check, fixed in the flow and repaired on run 021's
+routed top by a scripted stage (runs/021 section 4). A clean rebuild with
+the corrected reorder has not been run.
 
 Open items:
 
-- The top's tree: the port registers are not balanced as one group. The
-  register tree's east branch puts `u_stream_out/port_slot` 208 ps after
-  the mean arrival at SS, where no data-path delay closes hold (-36.4 ps
-  at FF) and setup (+24.0 ps) together, and the history's clock pin
-  arrives 49.9 ps after the top's mean. Port-register skew is 208.0 ps
-  against 47.05 ps, and 6 clock pins see up to 143.9 ps of slew at TT
-  against 60 ps.
-- Eight partition inputs see 51 to 66 ps of slew at SS against the views'
-  50 ps.
-- The top's rebuild with the corrected repair stage and the new grid, and
-  a whole sign-off run of it.
-- Sign-off's ir check at the top draws each partition's current at one
-  node (`tool:` row, 6.69% and 6.77%); `check-ir-partition-pins` stands in.
-- Mutants of the ECO revision: 23 of 30 against 26; the seven survivors
-  are reached by no legal stimulus (doc/verification.rst section 10.6), and
-  the base revision's draw catches 27 of 30.
-- ECO 1 is made on the routed lane by `make eco-lane` with 224 cells
-  added by hand and none moved (runs/017; a synthesized change took 476
-  against the limit of 300), and passes the sign-off checks run on it, but
-  the ECO lane has had no whole sign-off run. ECO 2's scripts on the
-  history and the top, the ECO revision's views and sign-off, and the
-  release are not done.
+- Base top, clocks: port-register skew 57.96 ps at SS against 47.05 ps,
+  after three attempts; the repair stage's own arrivals of the same
+  registers span 31.5 ps, and the cause of the difference is not settled.
+- Base top, ir: sign-off reads 3.22% (VSS) and 2.87% (VDD) at the node
+  where it draws lane 1's current, against 2%. The project's checks read
+  1.39% at the partitions' pins, 0.53% at the top's own cells and 2.24%
+  summed against 3%. The cause is not settled.
+- Base top, record: no reference row while the top misses.
+- ECO top: ECO 2 made on run 021's repaired base top (194 cells added, 61
+  removed, the removed ones exactly the `[frozen]` exceptions), judged by
+  a sign-off run of every check but drc, which was left out for time. It
+  misses clocks and ir (the base's misses), electrical (`u_ahb/_4309_/Y`
+  drives 25.34 fF against 23.04 fF at FF) and lvs, whose cause, SLVT
+  cells left empty in the GDS merge, is fixed (the lvs check alone passes on the GDS written again). Its drc
+  has not been run.
+- Mutants of the ECO revision: 23 of 30 against 26 (`tool:` row); the
+  seven survivors are reached by no legal stimulus (doc/verification.rst
+  section 10.6). Run again in run 021 with the same result.
 
 ## Using the repository
 
@@ -114,11 +102,15 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make lane-check`, `make history-check` | floorplan and scan targets of a placed partition |
 | `make lane-gds`, `make history-gds`, `make top-gds` | flows to GDS, each stage from the saved database of the one before |
 | `make lane-fix`, `make history-fix`, `make top-fix` | timing repair on the routed database with sign-off's parasitics |
+| `make top-fix-final` | two more repair rounds on the repaired top, each routing only what it changed (after `make parasitics-pec_top`) |
+| `make top-scan-end-fix` | puts back a functional load that the scan reorder of flows before commit 5179fad moved (runs/021); changes nothing on a database built since |
+| `make eco-lane`, `make eco-history`, `make eco-history-views`, `make eco-top` | the ECO revision's stages on the base's routed databases |
 | `make checks` | the project's own checks (scan shift, four-state outputs, heating loop, throughput, layout figures, drop at the top's own cells and at the partitions' pins, summed drop, flat timing, port skew) |
 | `make eco-sources` | the ECO revision's sources: a copy in `build/eco/src` with the patches of `eco/` applied |
-| `make handoff REVISION=base` | hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with a manifest, in `build/handoff` |
+| `make handoff REVISION=base`, `make handoff REVISION=eco` | hand-off views of every level of a revision (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with a manifest, in `build/handoff/REVISION` |
+| `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
-| `make signoff` | every level to GDS, every sign-off check at every level, and the own checks |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views |
 | `bash .ci/run` | the CI test command |
 
 CI runs the model checks, the case regeneration, `signoff --only
@@ -128,8 +120,8 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit 6ad86f1 took 16 minutes for all of it on the 15-core
-build machine (runs/016).
+clean clone of commit 5179fad took 13 minutes for all of it on the 15-core
+build machine, beside other runs (runs/021).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
