@@ -8,8 +8,9 @@ lane-gds`` and ``make history-gds`` side by side at the default thread
 counts, the partitions' parasitics and repair, ``make top-gds
 TOP_CORES=8 TOP_ROUTE_CORES=12``, ``make parasitics-pec_top`` and ``make
 top-fix`` at the same counts. The partitions and the top up to its first
-repair were built from commit 9028ca3. The later stages of the top came
-from commit 5179fad (sections 4 and 5). The ECO revision's partitions were
+repair were built from commit 9028ca3. The top's later stages ran the
+scripts of commits 5179fad and 34d1973 (sections 3 to 5), and the ECO
+top's GDS was written again with commit 6b7fb86 (section 6). The ECO revision's partitions were
 made again on the rebuilt base with ``make -o eco-sources eco-lane`` and
 ``eco-history`` at ``FLOW_CORES=3 ROUTE_CORES=3``.
 
@@ -49,8 +50,9 @@ repair after the balance (``TOP_GRT_REPAIR``).
 
 A trial on the placed partitions' views stopped in that repair with the
 line below. The balance edits the database outside the resizer, and a new
-estimate from the global routes alone did not clear the resizer's record
-of changed nets. Two variants were tried side by side on the same
+estimate from the global routes alone evidently did not clear the
+resizer's record of changed nets (inferred from the two variants below,
+not read in the tool's source). Two variants were tried side by side on the same
 database: the balance on a global route of its own in the step before the
 flow's global route stopped in the same way, and an estimate from
 placement followed by one from the global routes let the repair run. The
@@ -114,8 +116,8 @@ Three changes followed (commit 5179fad):
   that they changed and their neighbours' nets, but the neighbours' clock
   nets.
 - Partition inputs over 45 ps get a BUFx4f beside the pin
-  (``FIX_PIN_SLEW``), because ``repair_design`` judges a net at its
-  driver and left them over, and the repair keeps 5% of the slew limit in
+  (``FIX_PIN_SLEW``), because ``repair_design`` left them over through
+  three rounds (it appears to judge a net at its driver), and the repair keeps 5% of the slew limit in
   hand (``FIX_SLEW_MARGIN``).
 - ``make top-fix-final`` runs two more rounds on the repaired top with
   sign-off's parasitics of it, each routing only what it changed.
