@@ -1191,6 +1191,89 @@ foreach iterm [lsort -unique $hold_pins] {
   }
 }
 
+# =============================================================================
+# Loads on base drivers
+# =============================================================================
+
+# New cells hang on base nets whose drivers keep their size, and they stand
+# up to 50 um from those drivers. In run 021, five of them took
+# u_ahb/_4309_/Y to 25.34 fF at FF against its 23.04 fF. Every base net that
+# gained a new load is estimated from placement here. Where its load passes
+# ECO_LOAD_SHARE of the driver's Liberty limit, the new loads get a buffer
+# of their own at their centre, so that the base driver sees one input in
+# their place. Nets driven by a partition are left to sign-off, since the
+# partition's limits are in its view.
+set cap_limits [dict create]
+foreach file $::env(LIB_FILES) {
+  if { [catch { exec zcat -f $file | grep -E {^\s*(cell|pin|max_capacitance)\s*[(:]} } text] } {
+    continue
+  }
+  set cell ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+      set pin ""
+    } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+    } elseif { $pin != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit] } {
+      dict set cap_limits $cell/$pin $limit
+    }
+  }
+}
+if { [dict size $cap_limits] == 0 } {
+  error "ECO 2: no max_capacitance read from LIB_FILES"
+}
+
+estimate_parasitics -placement
+set load_buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set load_buffers 0
+foreach net [dict values $::touched] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![dict exists $before [[$driver getInst] getName]]
+       || [[[$driver getInst] getMaster] isBlock] } {
+    continue
+  }
+  set new_loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![dict exists $before [$inst getName]] } {
+      lappend new_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [location $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if { [llength $new_loads] == 0 } {
+    continue
+  }
+  set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+  if { ![dict exists $cap_limits $key] } {
+    error "ECO 2: no Liberty capacitance limit for $key"
+  }
+  set limit [dict get $cap_limits $key]
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name [get_nets -of_objects [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]]
+  set report [sta::redirect_string_end]
+  if { ![regexp {Total capacitance:\s*(?:[0-9.]+-)?([0-9.]+)} $report -> load] } {
+    error "ECO 2: no load read for [$net getName]"
+  }
+  if { $load <= $::env(ECO_LOAD_SHARE) * $limit } {
+    continue
+  }
+  set count [llength $new_loads]
+  insert_buffer -buffer_cell $load_buffer_cell -load_pins $new_loads -location [list \
+    [expr { double($sum_x) / $count / $units }] [expr { double($sum_y) / $count / $units }]] \
+    -buffer_name eco2_load_buffer${load_buffers}_ -net_name eco2_load_buffer${load_buffers}_
+  utl::report [format "ECO 2: buffer for %d new loads of %s, %.2f fF against %.2f fF (%s)" \
+    $count [$net getName] $load $limit $key]
+  incr load_buffers
+}
+utl::report "ECO 2: $load_buffers load buffers"
+
 # Cells made by the repair tools count as added, and their nets are routed
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] && [lsearch -exact $::added $inst] < 0 } {
@@ -1202,7 +1285,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if { $delays > 0 } {
+if { $delays + $load_buffers > 0 } {
   legalize_new_cells $before
 }
 

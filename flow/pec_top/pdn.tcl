@@ -22,14 +22,26 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+# Sign-off's ir check draws each partition's whole current (78 mA for a
+# lane) at one node over the partition's middle. With M8 pairs every
+# 10.8 um and M9 pairs every 21.6 um, that node read 3.22% (VSS) against
+# 2%, and a map of the grid around it (scripts/ir_map.tcl) put 12 mV of
+# the 20 mV on VDD in the M8 straps between it and the M9 straps, and
+# 4 mV each in M7 and in the step from M7 to the node. The same map on
+# M8 pairs every 5.4 um and M9 pairs every 10.8 um read 12.1 mV (1.73%)
+# on VDD and 8.7 mV on VSS; M8 and M9 carry no signal here (runs/022).
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 1.300
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
 
-# The M9 pattern ends 17.5 um short of the core's east edge, over lane 3's
-# east end, so one more pair stands 3.2 um inside that edge.
+# Where the M9 pattern ends more than half a pitch short of the core's
+# east edge, one more pair stands 3.2 um inside that edge.
 set core_width [expr { [[$block getCoreArea] dx] / $dbu }]
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 \
-  -offset [expr { $core_width - 7.200 }] -number_of_straps 1 -starts_with POWER
+set m9_last_end [expr { 4.0 + 10.8 * floor(($core_width - 4.0 - 4.8) / 10.8) + 4.8 }]
+if { $core_width - $m9_last_end > 5.4 } {
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 \
+    -offset [expr { $core_width - 7.200 }] -number_of_straps 1 -starts_with POWER
+}
+utl::report [format "M9 pattern ends %.2f um short of the core's east edge" [expr { $core_width - $m9_last_end }]]
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the
 # kit's cut spacing, so those connections take a wider cut pitch.

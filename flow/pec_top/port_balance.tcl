@@ -58,8 +58,47 @@ proc clock_unit { inst } {
   return [list "" $unit]
 }
 
+# Sign-off holds the port registers within its tolerance of the mean clock
+# arrival of all the clock's registers, not of the port registers alone,
+# and takes each arrival midway between the early and the late one at each
+# corner (the helper that the SDC sources, /opt/signoff/sdc.tcl). Run 021
+# balanced the port registers around their own mean late arrival: they
+# spread over 26 ps there, but sat 32 to 58 ps before the clock's mean
+# (541.7 ps), and sign-off read 57.96 ps against 47.05 ps (runs/022).
+# Arrivals here are therefore the helper's, at the slow corner, in ps.
+if { [info commands ::clock_arrival::at_vertex] == "" } {
+  source /opt/signoff/sdc.tcl
+}
+
+proc balance_corner { times } {
+  if { [dict size $times] == 1 } {
+    return [lindex [dict keys $times] 0]
+  }
+  foreach corner [dict keys $times] {
+    if { $corner in { WC slow SS } } {
+      return $corner
+    }
+  }
+  error "no slow corner among [dict keys $times]"
+}
+
 proc pin_arrival { iterm } {
-  return [get_property [get_pins [sta_pin_name [$iterm getInst] [$iterm getMTerm]]] arrival_max_rise]
+  set pin [get_pins [sta_pin_name [$iterm getInst] [$iterm getMTerm]]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $found clk] } {
+    error "no arrival of clk at [get_full_name $pin]"
+  }
+  set times [dict get $found clk]
+  return [sta::time_sta_ui [dict get $times [balance_corner $times]]]
+}
+
+# The mean that sign-off holds the port registers to
+proc clock_mean_arrival { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { [dict size $means] == 0 } {
+    error "no propagated arrival of $clock"
+  }
+  return [sta::time_sta_ui [dict get $means [balance_corner $means]]]
 }
 
 # Removes the port branches and delay stages that drive nothing
@@ -84,8 +123,8 @@ proc remove_unloaded_branch { net } {
   }
 }
 
-# Balances the units of the port registers of clk around the registers'
-# mean late arrival. A unit early by more than the tolerance gets delay
+# Balances the units of the port registers of clk around the mean arrival
+# of all the registers of clk. A unit early by more than the tolerance gets delay
 # buffers ahead of its pin (mode pad or rehang), and one that is late is
 # hung, with the units of the same kind within 30 um, on the free-running
 # tree where a branch of its own reaches the mean less half the tolerance
@@ -115,7 +154,7 @@ proc balance_port_registers { tolerance stage prefix mode } {
   }
   set mean [expr { $sum / $count }]
   if { ![info exists ::port_register_target] } {
-    set ::port_register_target $mean
+    set ::port_register_target [clock_mean_arrival clk]
   }
   set target $::port_register_target
   set late {}
