@@ -33,11 +33,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 10.80 -of
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 1.300
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
 
-# Where the M9 pattern ends more than half a pitch short of the core's
-# east edge, one more pair stands 3.2 um inside that edge.
+# Where the M9 pattern ends short enough of the core's east edge to leave
+# room, one more pair stands 3.2 um inside that edge: its VDD strap starts
+# 7.2 um inside the edge, and the pattern's last strap must end at least
+# the pair's spacing (1.6 um) before that.
 set core_width [expr { [[$block getCoreArea] dx] / $dbu }]
 set m9_last_end [expr { 4.0 + 10.8 * floor(($core_width - 4.0 - 4.8) / 10.8) + 4.8 }]
-if { $core_width - $m9_last_end > 5.4 } {
+if { $core_width - $m9_last_end >= 7.2 + 1.6 } {
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 \
     -offset [expr { $core_width - 7.200 }] -number_of_straps 1 -starts_with POWER
 }
