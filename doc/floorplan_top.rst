@@ -228,9 +228,8 @@ M6     straps in the rows        0.288       0.096         5.40        0.513
 M7     straps off the blocks     0.544       0.480         10.80       2.000
 M7     straps over a lane        0.544       0.480         5.438       0.544
 M7     straps over the history   0.544       0.480         5.432       0.544
-M8     mesh                      1.600       1.600         10.80       4.000
-M9     mesh, supply pins         1.600       1.600         21.60       4.000
-M9     east pair, supply pins    1.600       1.600         \-          558.288
+M8     mesh                      1.600       1.100         5.40        1.300
+M9     mesh, supply pins         1.600       1.600         10.80       4.000
 =====  ========================  ==========  ============  ==========  ===========
 
 The M1 to M6 levels copy the partitions' own grid, so the top's rows look
@@ -258,11 +257,28 @@ the same database in its place, this grid drops at most 1.39% and 1.33%.
 Over a lane the supply covers 24% of M7 and blocks about 650 of its 2,072
 M7 tracks (31%, against 13 to 14% with the 10.8 um straps alone), which
 leaves about 1,400 tracks a lane for the top's signals. M8 carries only the
-supply, which covers 30% of it.
+supply, which covers 59% of it since run 022.
 
-The M9 pattern ends 17.5 um short of the core's east edge, over lane 3's
-east end, so one more pair, VDD first, stands 3.2 um inside that edge. It
-adds a column of supply pins, which the package's bump map must match.
+Up to run 021, M8 pairs stood every 10.8 um and M9 pairs every 21.6 um,
+and the M9 pattern ended 17.5 um short of the core's east edge, so one more
+pair stood 3.2 um inside that edge. Sign-off's ir check draws each
+partition's whole current (78 mA for a lane) at one node over its middle,
+and read 3.22% on VSS and 2.87% on VDD there against 2%. A voltage map of
+the grid around lane 1 on run 021's routed top
+(``scripts/ir_map.tcl``, with sign-off's resistances; it reproduced
+sign-off's 20.1 mV on VDD as 20.0 mV) put 12.0 mV of the drop in the M8
+straps between that node and the M9 straps, 4.1 mV in M7 and 4.0 mV in
+the step from M7 to the node. The lane's own M6 pins carried next to
+nothing, so the drop is that of one point load on the top's mesh. With the
+same currents spread over the lane's own M5 to M6 vias, the lane's pins
+read at most 9.0 mV (1.29%). Run 022 doubles both meshes: M8 pairs every
+5.4 um and M9 pairs every 10.8 um, which the same map on the same database
+read as 12.1 mV (1.73%) on VDD and 8.7 mV (1.24%) on VSS at the node. The
+M9 pattern now ends 6.7 um short of the east edge, and the extra pair is
+left out, since it would overlap the pattern's last strap
+(``flow/pec_top/pdn.tcl`` adds it only where there is room). The M9 pins
+form a column every 10.8 um for each net, which the package's bump map must
+match.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 a cut pitch of 0.114 um, because the kit's default arrays break its
@@ -534,9 +550,12 @@ The port registers are balanced there within an incremental global route
 8.2 Port registers
 ------------------
 
-The specification's port budgets count from the mean clock arrival at the
-port registers, and every port register must lie within 5% of the period
-(47.05 ps) of that mean at each corner. A port register is one of the
+The specification's port budgets count from the mean clock arrival of the
+clock, taken over all of its registers, and every port register must lie
+within 5% of the period (47.05 ps) of that mean at each corner. Sign-off
+takes each register's arrival midway between its early and its late
+arrival, with the 5% derates of the constraints, by the helper that the
+constraints source (``/opt/signoff/sdc.tcl``). A port register is one of the
 top's own registers of ``clk`` that an input port reaches or that reaches
 an output port under the functional constraints, about 658 of them. Most
 are the stream FIFOs' entry and slot registers behind 64 clock gates. The
@@ -548,7 +567,14 @@ data-path delay could close for hold and setup together.
 The group is balanced by ``flow/pec_top/port_balance.tcl``. Each port
 register's arrival is set by one unit, the clock pin of the outermost
 clock gate above it or, on the free-running tree, the register's own clock
-pin. The first call in a session takes the group's mean as the target. A
+pin. The first call in a session takes the mean arrival of all the registers
+of ``clk`` at the slow corner as the target, and every arrival is read
+midway between early and late, by the same helper as sign-off. Up to run
+021 the target was the port registers' own mean late arrival: the group
+then spread over only 26 ps, but sat 32 to 58 ps before the clock's mean
+(541.7 ps), and sign-off read 57.96 ps against 47.05 ps. The stage and a
+session of sign-off's loading then gave the same arrivals (483.8 ps at
+``u_stream_in/entry_data[50]``, runs/022). A
 unit whose registers arrive more than 20 ps after it is hung, with late
 free-running registers within 30 um, on the free-running tree through a
 branch of its own (a ``BUFx12`` at the tap and one beside the unit), at the

@@ -190,14 +190,15 @@ mode. These budgets concern only a reuse of the partitions' views.
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its
 supply pins are vertical M9 straps, 1.6 um wide, that run over the core
-height. Sign-off counted 26 pin shapes of each net in run 015. The layers of
+height, one of each net every 10.8 um (52 of each since run 022; 26 up to
+run 021). The layers of
 the grid are given in the table below, from the top down.
 
 =====  =========================================  ==========  ==========
 Layer  Use                                        Width (um)  Pitch (um)
 =====  =========================================  ==========  ==========
-M9     mesh, supply pins of the block             1.600       21.60
-M8     mesh                                       1.600       21.60
+M9     mesh, supply pins of the block             1.600       10.80
+M8     mesh                                       1.600       5.40
 M7     straps over the whole die                  0.544       10.80
 M6     straps in the top's rows, partition pins   0.288       5.40
 M5     straps in the top's rows and partitions    0.120       5.40

@@ -84,6 +84,9 @@ proc balance_corner { times } {
 
 proc pin_arrival { iterm } {
   set pin [get_pins [sta_pin_name [$iterm getInst] [$iterm getMTerm]]]
+  # The path iterator reads no arrival on a pin that an edit made since the
+  # last timing update (a new delay stage), so timing is brought up to date
+  sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if { ![dict exists $found clk] } {
     error "no arrival of clk at [get_full_name $pin]"
