@@ -150,6 +150,24 @@ proc split_slow_clock_nets { bound round } {
     if { [llength $sinks] < 4 } {
       set far $ranked
     }
+    # A buffer at the centre of every sink beside a driver that already
+    # stands there adds only delay in series: run 022's top stacked four
+    # on one leaf of three sinks over four rounds, and the capture of
+    # u_stream_in/lane_data[130] came 35 ps later for it (hold -15.4 ps)
+    set x 0
+    set y 0
+    foreach entry $far {
+      incr x [lindex [lindex $entry 2] 0]
+      incr y [lindex [lindex $entry 2] 1]
+    }
+    set centre_x [expr { $x / [llength $far] }]
+    set centre_y [expr { $y / [llength $far] }]
+    if { [llength $far] == [llength $sinks]
+         && abs($centre_x - [lindex $origin 0]) + abs($centre_y - [lindex $origin 1])
+            < 5 * [$block getDbUnitsPerMicron] } {
+      utl::report "  $name: driver within 5 um of its sinks' centre, left as it is"
+      continue
+    }
     set x 0
     set y 0
     set pins {}
