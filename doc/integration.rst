@@ -220,20 +220,20 @@ block's budget.
 ---------------
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The shares and the figures of run 015 are given in the
+their drops add. The shares and the figures of run 022 are given in the
 table below, in percent of the nominal 0.70 V.
 
 ===============  ======  ======================================================
-Level            Share   Run 015
+Level            Share   Run 022 (partitions: run 021)
 ===============  ======  ======================================================
 ``pec_lane``     1.0%    0.88% (sign-off)
 ``pec_history``  1.0%    0.69% (sign-off)
-``pec_top``      2.0%    not judged (section 10), 0.74% at the top's cells
-Sum              3.0%    not judged, 0.88% and 0.74% give 1.62%
+``pec_top``      2.0%    1.81% (sign-off, each partition's current at one
+                         node); 0.86% at the partitions' pins and 0.52% at the
+                         top's own cells (project's checks)
+Sum              3.0%    1.74% at lane 3's pins, its own drop included
+                         (project's check)
 ===============  ======  ======================================================
-
-The drop of the top's grid at the partitions' supply pins has not been
-measured by any check.
 
 5.3 Power figures
 -----------------
@@ -398,34 +398,31 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 
 The top is not signed off in either revision. The open items of the
 sign-off pending list are given in the table below with their figures,
-all from run 021 (commit 34d1973).
+all from run 022 (commits 1cd08b4 and e09d806).
 
 ==================  =================================================================
 Item                Figure
 ==================  =================================================================
-Top clocks          Port-register skew 57.96 ps at SS against 47.05 ps
-                    (``u_stream_in/entry_data[50]`` at 483.8 ps, mean 541.7 ps,
-                    160 of 656 port registers over). The repair stage's own timing
-                    of the same registers spans 515.6 to 547.1 ps; the cause of
-                    the difference is not settled. Clock-pin slew is met.
-Top drop            Sign-off reads 3.22% on VSS and 2.87% on VDD at the node where
-                    it draws lane 1's current, against 2%. The project's checks
-                    read 1.39% at the partitions' supply pins, 0.53% at the top's
-                    own cells and 2.24% summed with a partition's own drop,
-                    against 3%.
+Top clocks          Clock-pin slew 67.4 ps at TT against 60 ps on one of 8,162
+                    pins (``u_stream_in/lane_data[130]``), in both revisions: the
+                    repair on the routed top put four buffers in series at one
+                    point on that leaf, whose wire to its three sinks sets the
+                    slew. The flow no longer does so, but the delivered
+                    databases were repaired before that change. Port-register
+                    skew is met since run 022.
 Top record          No sign-off figures of the top are recorded as a reference
                     while it misses.
-ECO top             A sign-off run of every check but drc (left out for time)
-                    misses the port-register skew (58.66 ps) and the drop
-                    (3.23%), as the base does, and one load
-                    (``u_ahb/_4309_/Y``, 25.34 fF against 23.04 fF at FF). Its
-                    lvs passes on the GDS written again (run 021); its drc has
-                    not been run.
+ECO mutants         23 of 30 mutants caught over all modules against 26
+                    (``tool:`` row, verification notes section 10.6).
 ==================  =================================================================
 
-Setup, hold, slew and load at the top pass sign-off, and flat timing
-across the levels meets setup and hold at SS and FF in both modes (run
-021). The partitions' views carry scalar setup and hold values at their
+Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
+against 2% since run 022, whose grid doubles the M8 and M9 meshes
+(section 5.1).
+
+Setup, hold, data slew and load at the top pass sign-off (run 022), and
+flat timing across the levels meets setup and hold at SS and FF in both
+modes (run 022, both revisions). The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

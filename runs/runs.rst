@@ -99,4 +99,14 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        (PASS)
 021   ``pec_history``  ECO 2, sign-off        +71.0     0         +6.5      0         0      4,485 cells  021_rebuild_top_repair.rst
                        (PASS)
+022   ``pec_top``      global route, balance  +10.7     0         -3.3      0         \-     \-           022_top_grid_port_skew.rst
+                       to sign-off's target
+022   ``pec_top``      repair on the routed   +22.7     0         +6.1      0         0      \-           022_top_grid_port_skew.rst
+                       top, final stage
+022   ``pec_top``      sign-off after fix     +16.1     0         +6.1      0         0      4,831 cells  022_top_grid_port_skew.rst
+                       (FAIL: clock-pin
+                       slew, 1 pin)
+022   ``pec_top``      ECO 2, sign-off        +16.9     0         +5.7      0         0      4,844 cells  022_top_grid_port_skew.rst
+                       (FAIL: clock-pin
+                       slew, 1 pin)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
