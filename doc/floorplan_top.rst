@@ -554,7 +554,7 @@ The specification's port budgets count from the mean clock arrival of the
 clock, taken over all of its registers, and every port register must lie
 within 5% of the period (47.05 ps) of that mean at each corner. Sign-off
 takes each register's arrival midway between its early and its late
-arrival, with the 5% derates of the constraints, by the helper that the
+arrival, with the 5% derates of the constraints, by the sign-off SDC library that the
 constraints source (``/opt/signoff/sdc.tcl``). A port register is one of the
 top's own registers of ``clk`` that an input port reaches or that reaches
 an output port under the functional constraints, about 658 of them. Most
@@ -569,7 +569,7 @@ register's arrival is set by one unit, the clock pin of the outermost
 clock gate above it or, on the free-running tree, the register's own clock
 pin. The first call in a session takes the mean arrival of all the registers
 of ``clk`` at the slow corner as the target, and every arrival is read
-midway between early and late, by the same helper as sign-off. Up to run
+midway between early and late, by the same library as sign-off. Up to run
 021 the target was the port registers' own mean late arrival: the group
 then spread over only 26 ps, but sat 32 to 58 ps before the clock's mean
 (541.7 ps), and sign-off read 57.96 ps against 47.05 ps. The stage and a

@@ -22,8 +22,8 @@ session with sign-off's loading (the run's final database, the SS Liberty
 files, sign-off's SS parasitics read before and after the constraints)
 gave for ``entry_data[50]`` an early arrival of 451.9 ps and a late
 arrival of 515.6 ps; the late one is the stage's. Sign-off's sink latency
-of the same pin is 483.8 ps, midway between the two, as the helper that
-the constraints source (``/opt/signoff/sdc.tcl``) defines it.
+of the same pin is 483.8 ps, midway between the two, as the sign-off SDC
+library that the constraints source (``/opt/signoff/sdc.tcl``) defines it.
 
 The mean that sign-off holds the port registers to is not theirs. The
 mean of all 7,678 sink latencies of ``clk`` in sign-off's SS table is
@@ -44,21 +44,21 @@ The port registers spread over 26 ps, so the balance of run 021 had held
 them together, but around their own mean late arrival, 32 to 58 ps before
 the clock's mean. ``flow/pec_top/port_balance.tcl`` now takes the mean of
 all registers of ``clk`` at the slow corner as the target and reads every
-arrival midway between early and late, through the same helper (commit
+arrival midway between early and late, through the same library (commit
 ``e410b9d``). On run 021's repaired database, in a session with both
 corners and the stage's parasitics, it read the target as 541.73 ps and
 the port registers from 483.8 to 514.7 ps, with 21 units early by more
 than the 20 ps tolerance.
 
 In the rebuilt top the balance after global route set its target at
-549.7 ps (the global-route estimate), hung three late units on an earlier
-tap (``u_stream_out/port_slot`` and two more, 216 ps late on the new
-tree), padded 14 early units with delay stages, padded the rehung ones
+549.7 ps (the global-route estimate), hung four late units in two groups on an
+earlier tap (``u_stream_out/port_slot`` with two more, 216 ps late on
+the new tree, and ``u_stream_out/_15738_``, 66 ps late), padded 14 early units with delay stages, padded the rehung ones
 again, and left the port registers between 536.6 and 566.5 ps. The first
 round of the repair on sign-off's parasitics read them between 527.4 and
 557.1 ps against its target of 542.8 ps and changed nothing. A first start
 of the global-route stage stopped at the balance (``no arrival of clk at
-clkbuf_port_delay_3_0/A``): the helper's path iterator reads no arrival on
+clkbuf_port_delay_3_0/A``): the library's path iterator reads no arrival on
 a pin that an edit made since the last timing update, so
 ``pin_arrival`` now updates timing first (commit ``1cd08b4``).
 
@@ -117,8 +117,9 @@ condition was half a pitch) and was stopped in placement; the floorplan
 was built again.
 
 On the rebuilt top, sign-off read 1.81% on VDD (12.7 mV at lane 3's node)
-and 1.45% on VSS (10.2 mV at lane 2's) against 2%, within 0.6 mV of the
-map's estimate (section 3).
+and 1.45% on VSS (10.2 mV at lane 2's) against 2% (section 3): 0.6 mV
+above the map's estimate on VDD and 1.5 mV above it on VSS, which the map
+made on run 021's routed top.
 
 3. The top rebuilt
 ==================
@@ -180,13 +181,13 @@ Clock-pin slew, TT               49.5 ps              67.4 ps (1 pin)
 Static drop, VDD / VSS           2.87% / 3.22%        1.81% / 1.45%
 Placed cells (sign-off)          \-                   25,117
 Cell area                        4,816 um2            4,831 um2
-drc                              pass                 pass (0 markers)
+drc                              pass                 pass
 ===============================  ===================  ===================
 
 The one clock-pin slew miss is the leaf of section 3 with four buffers in
 series at one point: its wire to three sinks gives 67.4 ps at TT. It stays
 in ``signoff/pending`` with its cause; the flow's change that prevents it
-did not run on this database.
+came after the buffers had been stacked, and removes none.
 
 ``make -k checks REVISION=base TIMING_THREADS=2`` then passed every own
 check on the base revision; ``make handoff REVISION=base`` wrote 33 files.

@@ -61,11 +61,11 @@ proc clock_unit { inst } {
 # Sign-off holds the port registers within its tolerance of the mean clock
 # arrival of all the clock's registers, not of the port registers alone,
 # and takes each arrival midway between the early and the late one at each
-# corner (the helper that the SDC sources, /opt/signoff/sdc.tcl). Run 021
+# corner (the sign-off SDC library that the SDC sources, /opt/signoff/sdc.tcl). Run 021
 # balanced the port registers around their own mean late arrival: they
 # spread over 26 ps there, but sat 32 to 58 ps before the clock's mean
 # (541.7 ps), and sign-off read 57.96 ps against 47.05 ps (runs/022).
-# Arrivals here are therefore the helper's, at the slow corner, in ps.
+# Arrivals here are therefore the library's, at the slow corner, in ps.
 if { [info commands ::clock_arrival::at_vertex] == "" } {
   source /opt/signoff/sdc.tcl
 }

@@ -70,7 +70,7 @@ the top of both revisions from its floorplan:
   period of the mean arrival of all registers of `clk`, each read midway
   between early and late; the flow had balanced them around their own
   mean late arrival, 32 to 58 ps early. The balance now takes sign-off's
-  target through the helper that the constraints source: 15.28 ps at SS
+  target through the sign-off SDC library that the constraints source: 15.28 ps at SS
   against 47.05 ps (was 57.96 ps).
 - Static drop: sign-off draws each partition's whole current at one node
   over its middle; a voltage map of the grid there (`scripts/ir_map.tcl`)
