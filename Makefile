@@ -89,6 +89,11 @@ parasitics-%:
 # that sign-off extracted from it. The repair stops if they are missing.
 # The ECO revision is built on the base's final databases and judged even
 # when the base misses, and the target fails if either revision did.
+# The top's final repair runs three times, each on sign-off's parasitics of
+# the pass before, as the top of runs 022 and 023 was made: the first pass
+# left hold at -15.4 ps behind stacked clock buffers, the second repaired
+# it, and the third split the one slow leaf that they left. A pass that
+# changes nothing leaves the routing as it stands.
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) history-gds
@@ -98,6 +103,10 @@ signoff:
 	$(MAKE) top-gds
 	-$(MAKE) parasitics-pec_top
 	$(MAKE) top-fix
+	-$(MAKE) parasitics-pec_top
+	$(MAKE) top-fix-final
+	-$(MAKE) parasitics-pec_top
+	$(MAKE) top-fix-final
 	-$(MAKE) parasitics-pec_top
 	$(MAKE) top-fix-final
 	$(MAKE) -k signoff-base signoff-eco

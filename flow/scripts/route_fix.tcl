@@ -110,13 +110,16 @@ remove_fillers
 # Clock nets whose register pins see more slew than FIX_CLOCK_SLEW (ps, at
 # the worst corner loaded) are split: the half of the sinks farthest from
 # the driver move to a new buffer of the driver's size at their centre.
-# A net with fewer than four sinks gets the buffer beside all of them.
+# A net with fewer than four sinks gets the buffer beside all of them,
+# unless they lie farther apart than from the driver.
 # Larger drivers did not cure such nets in run 015, whose slew the wire
 # sets (140.2 ps behind a BUFx24).
 proc split_slow_clock_nets { bound round } {
   set block [ord::get_db_block]
   set nets [dict create]
+  set register_pins [dict create]
   foreach pin [all_registers -clock_pins] {
+    dict set register_pins [sta::sta_to_db_pin $pin] 1
     if { [get_property $pin slew_max] > $bound } {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict set nets [$net getName] $net
@@ -147,8 +150,38 @@ proc split_slow_clock_nets { bound round } {
     }
     set ranked [lsort -integer -decreasing -index 0 $ranked]
     set far [lrange $ranked 0 [expr { max(1, [llength $ranked] / 2) - 1 }]]
+    # A net of fewer than four sinks moves whole to a buffer at their
+    # centre when its wire runs mostly from the driver to them. When the
+    # sinks lie farther apart than the driver stands from their centre, a
+    # buffer at the centre leaves the same wire to each of them, and the
+    # farthest sink moves alone: run 022's top kept 67.4 ps at TT on
+    # u_stream_in/lane_data[130], 80 um from its driver at the centre of
+    # its leaf's three sinks, which spread 122 um.
     if { [llength $sinks] < 4 } {
-      set far $ranked
+      set x 0
+      set y 0
+      foreach entry $ranked {
+        incr x [lindex [lindex $entry 2] 0]
+        incr y [lindex [lindex $entry 2] 1]
+      }
+      set centre_x [expr { $x / [llength $ranked] }]
+      set centre_y [expr { $y / [llength $ranked] }]
+      set spread 0
+      foreach entry $ranked {
+        set location [lindex $entry 2]
+        set spread [expr { max($spread, abs([lindex $location 0] - $centre_x) \
+          + abs([lindex $location 1] - $centre_y)) }]
+      }
+      set reach [expr { abs($centre_x - [lindex $origin 0]) + abs($centre_y - [lindex $origin 1]) }]
+      if { $spread <= $reach } {
+        set far $ranked
+      }
+    }
+    # One buffer on its own moved to a new buffer would stand beside it and
+    # add only a stage in series, with the same wire to it
+    if { [llength $far] == 1 && ![dict exists $register_pins [lindex [lindex $far 0] 1]] } {
+      utl::report "  $name: the farthest sink is a buffer, left as it is"
+      continue
     }
     # A buffer at the centre of every sink beside a driver that already
     # stands there adds only delay in series: run 022's top stacked four
