@@ -71,3 +71,22 @@ pec_lane_eco,setup_slack_ns,0.063823
 pec_lane_eco,synth_cells,24843
 pec_lane_eco,timed_endpoints,11928
 pec_lane_eco,wire_length_um,119721
+pec_top,bench_cycles,18216
+pec_top,bench_fill_cycles,107
+pec_top,bench_flush_cycles,91
+pec_top,bench_measure_end_ns,17054.2
+pec_top,bench_measure_start_ns,9346.48
+pec_top,bench_throughput_gpix_s,34.006
+pec_top,cell_area_um2,4831.24
+pec_top,core_area_um2,128558
+pec_top,die_area_um2,132002
+pec_top,excepted_endpoints,1732
+pec_top,exceptions,18
+pec_top,hold_slack_ns,0.006056
+pec_top,max_delays_ns,3.441
+pec_top,period_ns,0.941
+pec_top,power_mw,273.942
+pec_top,setup_slack_ns,0.016035
+pec_top,synth_cells,19306
+pec_top,timed_endpoints,34562
+pec_top,wire_length_um,339445
