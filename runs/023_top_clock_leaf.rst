@@ -1,0 +1,139 @@
+=====================================================
+Run 023: the top's last clock-pin slew, top signed off
+=====================================================
+
+Run 023 removed the one miss that run 022 left at the top of both
+revisions, the slew at one clock pin, at its cause in the repair on the
+routed top (commit ``d1a5cf7``), with one more pass of that repair on run
+022's repaired top: ``make top-fix-final TOP_CORES=8 TOP_ROUTE_CORES=12``
+on sign-off's parasitics of run 022's final database. The ECO top was then
+made again on the changed base, and both tops were signed off with
+``--record``. The partitions of both revisions are run 021's and were not
+run again.
+
+1. The miss and its cause
+=========================
+
+Run 022's sign-off of both tops read::
+
+    slew/func/TT fail 67.374 ps (at most 60), u_stream_in/lane_data[130]$_DFFE_PP_/CLK; 1 of 8162 pins over
+
+The leaf net ``clock_split_net_2_09665`` of that register, read from run
+022's final database, is driven by ``clock_split_2_09666`` (BUFx12f) at
+(257.0, 31.6) um and has three sinks: the register at x = 177.2 um, and
+``u_stream_in/lane_data[142]`` and the buffer ``clock_split_1b_09612`` at
+x = 296.1 and 298.8 um. The sinks spread 122 um along the row, and the
+driver stands at their centre, 80 um from the failing register. Three
+further BUFx12f stand in series in front of it within 1.1 um of each other
+(``clock_split_2_09651``, ``clock_split_3_09659``,
+``clock_split_1_09664``), fed by the long-wire buffer ``wire7096`` at
+x = 135.0 um.
+
+The repair on the routed top (``route_fix.tcl``) splits a clock net whose
+register pins exceed 60 ps at SS. A net of fewer than four sinks moved
+whole to a new buffer at its sinks' centre, which helps where the wire
+runs from a far driver to a tight group, but not here: the new buffer
+stood where the last one stood and drove the same 122 um of wire. Each
+round of run 022 split the net again in this way, which stacked the four
+buffers; commit ``e09d806`` stopped the stacking, and left the net as it
+was.
+
+2. Fix
+======
+
+A net of fewer than four sinks now moves whole only when its sinks lie
+closer to their centre than the driver does; otherwise its farthest sink
+moves alone to a new buffer beside it (commit ``d1a5cf7``). A single sink
+that is a buffer is not split off, since a new buffer would stand beside
+it and add a stage in series with the same wire. The change touches only
+nets that miss the bound; on run 022's top that is this one net. The
+stacked buffers were left in place: removing them would bring the clock
+about 35 ps (run 022's figure for the stack) earlier at this leaf's
+registers and at the four ``u_stream_in/lane_data`` registers behind
+``clock_split_1b_09612``, whose setup and hold the repairs of run 022
+settled with the stack in place.
+
+``make top-fix-final`` on run 022's top, with sign-off's parasitics of it,
+gave (``route_fix_final.log``)::
+
+    clock_split_net_2_09665: 1 of 3 sinks to clock_split_1_0 (BUFx12f_ASAP7_75t_L)
+    Clock nets split: 1
+    Route fix round 1: 1 new or resized cells
+    Route fix round 1: 21 nets routed again
+    Route fix round 1, own extraction: 0 slew misses
+    worst slack max 22.8
+    worst slack min 0.9
+    Clock nets split: 0
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    Route fix round 2: 2 new or resized cells
+    Route fix round 2, own extraction: 0 slew misses
+    worst slack max 22.8
+    worst slack min 6.1
+
+The new buffer (named ``clock_split_1_09672`` in the database) stands at
+x = 177.2 um beside the register. Its later clock left hold at the
+register's data input at +0.9 ps on the round's own extraction, which the
+second round repaired with two hold buffers; the second round found no clock pin over 60 ps at SS.
+Three cells were added in all. The layout picture is
+``pictures/pec_top_023.png``.
+
+``make signoff`` now runs the top's final repair three times, each after
+``make parasitics-pec_top``, which is the sequence that made this top in
+runs 022 and 023.
+
+3. Base top sign-off
+====================
+
+``signoff run signoff/pec_top.toml -j 8 --out build/signoff/pec_top
+--record`` on the repaired top gave::
+
+    SIGNOFF PASS pec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slew/func/TT pass 46.952 ps (at most 60), u_stream_out/memory[10][27]$_DFFE_PP_/CLK; 0 of 8162 pins over
+    port_skew/func/SS/clk pass 0.015268 ns (at most 0.04705), u_stream_in/entry_data[50]$_DFFE_PP_/CLK at 0.5278, mean 0.5431; 0 of 656 port registers over
+    setup/func/SS pass 0.016035 ns (at least 0), pix_out_ready to u_stream_out/slot_valid[0]$_SDFF_PP0_/D
+    hold/func/FF pass 0.006056 ns (at least 0), u_stream_out/stage3_data[144]$_DFFE_PP_/QN to u_stream_out/memory[11][144]$_DFFE_PP_/D
+    drop/VDD pass 1.8134 % (at most 2), 12.7 mV at u_lane3 (501.336, 76.227)
+    drop/VSS pass 1.454 % (at most 2), 10.2 mV at u_lane2 (357.048, 75.843)
+    PASS  lvs          7 of 7 items passed, 1235 s
+    PASS  drc          3 of 3 items passed, 3750 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+The record check writes the figures with ``--record`` and does not
+compare them in that run; ``runs/signoff.csv`` now holds the top's row.
+The drc deck ran on 274 of the die's 1,368 windows, as the command draws
+them.
+
+===============================  ===================  ===================
+Figure                           Run 022              Run 023
+===============================  ===================  ===================
+Verdict                          SIGNOFF FAIL         SIGNOFF PASS
+Clock-pin slew, TT               67.4 ps (1 pin)      46.95 ps (0 pins)
+Setup, SS                        +16.1 ps             +16.0 ps
+Hold, FF                         +6.1 ps              +6.1 ps
+Port-register skew, SS           15.28 ps             15.27 ps
+Static drop, VDD / VSS           1.81% / 1.45%        1.81% / 1.45%
+Placed cells (sign-off)          25,117               25,120
+Cell area                        4,831 um2            4,831 um2
+Mutants (top)                    27 of 30             27 of 30
+drc, lvs                         pass                 pass
+===============================  ===================  ===================
+
+``make -k checks REVISION=base TIMING_THREADS=2`` then passed every own
+check on the base revision, and ``make handoff REVISION=base`` wrote 33
+files.
+
+================================  ==============================================
+Own check                         Run 023, base
+================================  ==============================================
+Flat timing, SS                   setup +9.3 ps, hold +14.4 ps (func);
+                                  setup +658.5 ps (shift)
+Flat timing, FF                   setup +215.8 ps, hold +5.1 ps (func and shift)
+Drop at the partitions' pins      6.03 mV (0.86%), VSS at lane 3
+Drop at the top's own cells       3.62 mV (0.52%), VDD
+Drop summed with a partition's    12.19 mV (1.74%) at lane 3, VSS, against 21 mV
+Scan shift                        10 chains of the top, 8,162 flops and the
+                                  partitions' chains
+Four-state outputs, heating loop  pass; 13 cycles (at most 16);
+(13), throughput, port skew,      34.006 Gpixel/s; port skew, SLVT, M6,
+layout figures                    channels and outlines pass
+================================  ==============================================
