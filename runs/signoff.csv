@@ -90,3 +90,22 @@ pec_top,setup_slack_ns,0.016035
 pec_top,synth_cells,19306
 pec_top,timed_endpoints,34562
 pec_top,wire_length_um,339445
+pec_top_eco,bench_cycles,18267
+pec_top_eco,bench_fill_cycles,107
+pec_top_eco,bench_flush_cycles,91
+pec_top_eco,bench_measure_end_ns,17090
+pec_top_eco,bench_measure_start_ns,9382.24
+pec_top_eco,bench_throughput_gpix_s,34.006
+pec_top_eco,cell_area_um2,4844.38
+pec_top_eco,core_area_um2,128558
+pec_top_eco,die_area_um2,132002
+pec_top_eco,excepted_endpoints,1780
+pec_top_eco,exceptions,18
+pec_top_eco,hold_slack_ns,0.005927
+pec_top_eco,max_delays_ns,3.441
+pec_top_eco,period_ns,0.941
+pec_top_eco,power_mw,274.311
+pec_top_eco,setup_slack_ns,0.016749
+pec_top_eco,synth_cells,19426
+pec_top_eco,timed_endpoints,34618
+pec_top_eco,wire_length_um,345103
