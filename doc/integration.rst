@@ -26,11 +26,11 @@ Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
 ``pec_lane``     base      SIGNOFF PASS                                   021
 ``pec_history``  base      SIGNOFF PASS                                   021
-``pec_top``      base      not signed off: clocks and ir miss (section    021
-                           10)
+``pec_top``      base      SIGNOFF PASS                                   023
 ``pec_lane``     ECO       SIGNOFF PASS                                   021
 ``pec_history``  ECO       SIGNOFF PASS                                   021
-``pec_top``      ECO       no whole sign-off run (section 10)             021
+``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    023
+                           (section 10)
 ===============  ========  =============================================  ========
 
 2. Instantiation
@@ -220,11 +220,11 @@ block's budget.
 ---------------
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The shares and the figures of run 022 are given in the
+their drops add. The shares and the figures of run 023 are given in the
 table below, in percent of the nominal 0.70 V.
 
 ===============  ======  ======================================================
-Level            Share   Run 022 (partitions: run 021)
+Level            Share   Run 023 (partitions: run 021)
 ===============  ======  ======================================================
 ``pec_lane``     1.0%    0.88% (sign-off)
 ``pec_history``  1.0%    0.69% (sign-off)
@@ -239,8 +239,8 @@ Sum              3.0%    1.74% at lane 3's pins, its own drop included
 -----------------
 
 Sign-off's power at TT with the activity of the testbench's sustained
-workload is 54.5 mW for a lane, 48.6 mW for the history and 274.1 mW for
-the block (run 015). The memory macros' part of it comes from their
+workload is 54.5 mW for a lane, 48.6 mW for the history (run 021) and
+273.9 mW for the block (run 023). The memory macros' part of it comes from their
 typical-only Liberty views. The flow's drop estimate of the placed top takes
 the macros at fixed figures instead: 3 mW for each ``fakeregfile_32x46``,
 8 mW for each ``fakeram7_64x256`` and 5 mW for each ``fakeregfile_128x64``.
@@ -334,7 +334,7 @@ Routing over the block              blocked on M1 to M9 by the top's view, and b
 
 The top's view is written with the partitions' views of the same revision
 and corner in place of their netlists. Flat timing across the levels
-met setup and hold in run 021 (section 10).
+met setup and hold in run 023 (section 10).
 
 The three SPEF files of a level are sign-off's extraction. The kit's
 extraction rules have one corner, so the three files are identical, and
@@ -396,33 +396,34 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 10. Open misses
 ===============
 
-The top is not signed off in either revision. The open items of the
-sign-off pending list are given in the table below with their figures,
-all from run 022 (commits 1cd08b4 and e09d806).
+The base revision is signed off at every level. The ECO revision's top is
+not: its one open item of the sign-off pending list is given in the table
+below, from run 023 (flow commit ``d1a5cf7``).
 
 ==================  =================================================================
 Item                Figure
 ==================  =================================================================
-Top clocks          Clock-pin slew 67.4 ps at TT against 60 ps on one of 8,162
-                    pins (``u_stream_in/lane_data[130]``), in both revisions: the
-                    repair on the routed top put four buffers in series at one
-                    point on that leaf, whose wire to its three sinks sets the
-                    slew. The flow no longer does so, but the delivered
-                    databases were repaired before that change. Port-register
-                    skew is met since run 022.
-Top record          No sign-off figures of the top are recorded as a reference
-                    while it misses.
-ECO mutants         23 of 30 mutants caught over all modules against 26
-                    (``tool:`` row, verification notes section 10.6).
+ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 20
+                    in control logic (which passes); the seven survivors are
+                    reached by no legal stimulus (verification notes section
+                    10.6), and the command did not try them for equivalence on
+                    this revision. A ``tool:`` row, the same in runs 021, 022 and
+                    023.
 ==================  =================================================================
+
+The top's clock-pin slew, its last miss in run 022, is 46.95 ps at TT in
+the base and 46.50 ps in the ECO revision against 60 ps since run 023.
+The signed top keeps four clock buffers in series on one leaf of
+``u_stream_in``, left by run 022's repair; the arrivals behind them were
+timed and repaired with them in place.
 
 Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
 against 2% since run 022, whose grid doubles the M8 and M9 meshes
 (section 5.1).
 
-Setup, hold, data slew and load at the top pass sign-off (run 022), and
+Setup, hold, data slew and load at the top pass sign-off (run 023), and
 flat timing across the levels meets setup and hold at SS and FF in both
-modes (run 022, both revisions). The partitions' views carry scalar setup and hold values at their
+modes (run 023, both revisions). The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

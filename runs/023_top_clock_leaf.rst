@@ -137,3 +137,74 @@ Four-state outputs, heating loop  pass; 13 cycles (at most 16);
 (13), throughput, port skew,      34.006 Gpixel/s; port skew, SLVT, M6,
 layout figures                    channels and outlines pass
 ================================  ==============================================
+
+4. ECO revision
+===============
+
+``make -o eco-sources eco-history-views eco-top TOP_CORES=4`` made ECO 2
+again on the repaired base (stage of commit ``e410b9d``)::
+
+    ECO 2: buffer for 5 new loads of u_ahb/_1849_, 22.13 fF against 23.04 fF (AOI21x1_ASAP7_75t_L/Y)
+    ECO 2: 195 cells added, 61 removed, 0 moved
+    ECO 2: detailed route took 23 minutes
+
+Detailed route ended with 0 violations, and on the stage's own extraction
+the ECO top read setup +19.9 ps and hold +5.9 ps.
+
+``signoff run signoff/pec_top_eco.toml -j 6 --out build/signoff/pec_top_eco
+--record``, every check, gave::
+
+    SIGNOFF OPEN pec_top_eco (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+    slew/func/TT pass 46.502 ps (at most 60), u_stream_out/memory[10][27]$_DFFE_PP_/CLK; 0 of 8176 pins over
+    setup/func/SS pass 0.016749 ns (at least 0), pix_out_ready to u_stream_out/slot_valid[0]$_SDFF_PP0_/D
+    hold/func/FF pass 0.005927 ns (at least 0), u_stream_out/stage3_data[137]$_DFFE_PP_/QN to u_stream_out/memory[4][137]$_DFFE_PP_/D
+    capacitance/func/FF pass 0 pins over; worst u_ahb/_4311_/Y 18.01 fF (at most 23.04)
+    cells_added pass 195 (at most 300)
+    cells_moved pass 0 (at most 253)
+    all fail 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    note: survivors were not tried for differences that no output uses: the design is too large
+    PASS  drc          3 of 3 items passed, 4976 s
+
+The mutants item stands on its ``tool:`` row in ``signoff/pending``: the
+same draw, 23 of 30 and the same seven survivors as in run 022 (the
+files ``mutants.csv`` of both runs compared; two mutants that run 022
+caught are counted caught here on a hang), and the third run of the item
+after runs 021 and 022, the last two with signoff 1.6d; the survivors and their probes are in
+the verification notes, section 10.6. Every other check passes, frozen,
+equiv, rtl, lvs and drc among them. The ECO top's figures are recorded in
+``runs/signoff.csv``.
+
+===============================  ===================  ===================
+Figure, ECO top                  Run 022              Run 023
+===============================  ===================  ===================
+Verdict                          SIGNOFF FAIL         SIGNOFF OPEN
+                                                      (mutants, ``tool:``)
+Clock-pin slew, TT               66.1 ps (1 pin)      46.50 ps (0 pins)
+Setup, SS                        +16.9 ps             +16.7 ps
+Hold, FF                         +5.7 ps              +5.9 ps
+Port-register skew, SS           15.51 ps             14.98 ps
+Static drop, VDD / VSS           1.82% / 1.45%        1.82% / 1.46%
+Placed cells (sign-off)          \-                   25,254
+Cells added / moved              195 / 0              195 / 0
+===============================  ===================  ===================
+
+``make -k checks REVISION=eco TIMING_THREADS=2`` then passed every own
+check on the ECO revision: flat timing setup +11.2 ps and hold +15.0 ps
+at SS (func), setup +215.0 ps and hold +5.0 ps at FF (both modes), the
+drop at the partitions' pins 0.86%, at the top's own cells 0.52% and
+summed 1.74%, scan shift through the top's 10 chains of 8,176 flops and
+the partitions' chains, four-state outputs, port skew, heating loop (13
+cycles), throughput (34.006 Gpixel/s) and the layout figures. ``make
+handoff REVISION=eco`` wrote 33 files.
+
+5. Not done
+===========
+
+- ``make signoff`` from an empty build folder was not run in this session;
+  the top was repaired once more by its own target on run 022's database,
+  and the partitions of both revisions are run 021's. The split rule of
+  commit ``d1a5cf7`` has run on this top only, not through a rebuild of
+  the top from its floorplan.
+- The four clock buffers that run 022 stacked on one leaf stay in the
+  signed databases of both revisions (section 2).
+- The ECO top's mutants item stays open on its ``tool:`` row.

@@ -109,4 +109,11 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 022   ``pec_top``      ECO 2, sign-off        +16.9     0         +5.7      0         0      4,844 cells  022_top_grid_port_skew.rst
                        (FAIL: clock-pin
                        slew, 1 pin)
+023   ``pec_top``      repair on the routed   +22.8     0         +6.1      0         0      \-           023_top_clock_leaf.rst
+                       top, one more pass
+023   ``pec_top``      sign-off after fix     +16.0     0         +6.1      0         0      4,831 cells  023_top_clock_leaf.rst
+                       (PASS)
+023   ``pec_top``      ECO 2, sign-off        +16.7     0         +5.9      0         0      4,844 cells  023_top_clock_leaf.rst
+                       (OPEN: mutants,
+                       ``tool:`` row)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

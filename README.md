@@ -12,7 +12,7 @@ partition and the `pec_top` level, with 24 SRAM macros.
 
 ![routed lane partition, run 021](runs/pictures/pec_lane_021.png)
 
-![routed top, run 022](runs/pictures/pec_top_022.png)
+![routed top, run 023](runs/pictures/pec_top_023.png)
 
 ## Targets and results
 
@@ -23,39 +23,76 @@ through the SRAM models rest on typical-only views, so they are estimates.
 Run 021 rebuilt every level of both revisions from commits 9028ca3 and
 5179fad (runs/021_rebuild_top_repair.rst). Run 022 rebuilt the top of both
 revisions from its floorplan with a new grid and port-register target, on
-run 021's partitions (runs/022_top_grid_port_skew.rst).
+run 021's partitions (runs/022_top_grid_port_skew.rst). Run 023 ran the
+top's final repair once more on run 022's top with commit d1a5cf7, made the
+ECO top again on it, and signed off both tops (runs/023_top_clock_leaf.rst).
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.0 ps | PASS, setup +63.4 ps, hold +5.2 ps | runs/021 (commit 9028ca3) |
 | Sign-off, history | SIGNOFF PASS | PASS, setup +71.2 ps, hold +6.4 ps | PASS, setup +71.0 ps, hold +6.5 ps | runs/021 (commit 9028ca3) |
-| Sign-off, top | SIGNOFF PASS | not signed off: clocks misses clock-pin slew on one pin (67.4 ps at TT against 60 ps); setup +16.1 ps at SS, hold +6.1 ps at FF, ir 1.81%, port-register skew within its limit | not signed off: clocks misses the same pin (66.1 ps at TT); setup +16.9 ps at SS, hold +5.7 ps at FF, ir 1.82%, drc, lvs, frozen and electrical pass; 195 added, 0 moved | runs/022 (commits 1cd08b4, e09d806) |
-| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved; history 167 added, 0 moved (runs/021); top 195 added, 61 removed, 0 moved (runs/022) | runs/021, runs/022 |
-| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/021, runs/022 (base) |
-| Flat timing | setup and hold met at SS and FF | met: setup +10.0 ps SS, +215.4 ps FF; hold +14.4 ps SS, +5.1 ps FF, both modes (runs/022) | met: setup +9.0 ps SS, +215.0 ps FF; hold +13.5 ps SS, +4.7 ps FF, both modes (runs/022) | `check-flat-timing`, runs/022 |
-| Port-register skew | 5% of the period (47.05 ps) | 15.28 ps at SS, 12.64 ps at TT, 11.67 ps at FF | 15.51 ps at SS, 12.60 ps at TT, 11.63 ps at FF | sign-off's clocks check, runs/022 |
-| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um, 37.0% of the core | same | `check-utilization`, runs/021, runs/022 (base) |
-| History outline | square at 52% | 99.900 x 99.900 um, 51.6% | same | `check-utilization`, runs/021, runs/022 (base) |
-| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | same | `check-channels`, runs/021, runs/022 (base) |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.68% top (runs/022) | 0.30% lane, 0.30% history, 0.67% top (runs/022) | `check-slvt`, runs/021 and runs/022 |
-| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | 95.0% lane, 99.9% history | `check-m6`, runs/021, runs/022 (base) |
-| Heating loop | 16 cycles at most | 13 cycles | 13 cycles | `check-heating-loop`, runs/021, runs/022 (base) |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off, runs/021); top 1.81% (sign-off, runs/022); top grid at the partitions' pins 0.86%, top's cells 0.52%, summed 1.74% (own checks, runs/022) | top 1.82% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.52%, summed 1.74% (own checks), runs/022 | sign-off's ir check and `check-ir-*`, runs/021 and runs/022 |
-| Placed cells | about 111,000 | 4 x 24,647 lane, 36,776 history (runs/021), 25,117 top (runs/022) | ECO adds 224 per lane, 167 history, 195 top | `check-slvt` counts, runs/021 and runs/022 |
+| Sign-off, top | SIGNOFF PASS | PASS: setup +16.0 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 46.95 ps at TT, ir 1.81%, drc and lvs pass | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +16.7 ps at SS, hold +5.9 ps at FF, clock-pin slew 46.50 ps, ir 1.82%, frozen, equiv, drc and lvs pass; 195 added, 0 moved | runs/023 (commit d1a5cf7) |
+| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved; history 167 added, 0 moved (runs/021); top 195 added, 61 removed, 0 moved (runs/023) | runs/021, runs/023 |
+| Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/021, runs/023 |
+| Flat timing | setup and hold met at SS and FF | met: setup +9.3 ps SS, +215.8 ps FF; hold +14.4 ps SS, +5.1 ps FF, both modes (runs/023) | met: setup +11.2 ps SS, +215.0 ps FF; hold +15.0 ps SS, +5.0 ps FF, both modes (runs/023) | `check-flat-timing`, runs/023 |
+| Port-register skew | 5% of the period (47.05 ps) | 15.27 ps at SS, 12.63 ps at TT, 11.66 ps at FF (runs/023) | 14.98 ps at SS, 12.50 ps at TT, 11.56 ps at FF (runs/023) | sign-off's clocks check, runs/023 |
+| Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um, 37.0% of the core | 132.624 x 82.890 um, 37.3% | `check-utilization`, runs/021, runs/023 |
+| History outline | square at 52% | 99.900 x 99.900 um, 51.6% | 99.900 x 99.900 um, 51.8% | `check-utilization`, runs/021, runs/023 |
+| Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | same | `check-channels`, runs/021, runs/023 |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.68% top (runs/023) | 0.30% lane, 0.30% history, 0.67% top (runs/023) | `check-slvt`, runs/021 and runs/023 |
+| M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | 95.0% lane, 99.9% history | `check-m6`, runs/021, runs/023 |
+| Heating loop | 16 cycles at most | 13 cycles | 13 cycles | `check-heating-loop`, runs/021, runs/023 |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off, runs/021); top 1.81% (sign-off, runs/023); top grid at the partitions' pins 0.86%, top's cells 0.52%, summed 1.74% (own checks, runs/023) | top 1.82% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.52%, summed 1.74% (own checks), runs/023 | sign-off's ir check and `check-ir-*`, runs/021 and runs/023 |
+| Placed cells | about 111,000 | 4 x 24,647 lane, 36,776 history (runs/021), 25,120 top (runs/023) | ECO adds 224 per lane, 167 history, 195 top | `check-slvt` counts, runs/021 and runs/023 |
 
 ## Status
 
-Release 1.0 is not declared. The lane and the history of both revisions
-are signed off (SIGNOFF PASS, run 021). The top of neither revision is
-signed off: in run 022 both tops pass every check of sign-off, drc and lvs
-included, but clocks, where one clock pin of about 8,170 has 67.4 ps (base)
-and 66.1 ps (ECO) of slew at TT against 60 ps, and the reference record,
-which waits for a passing top. The base's whole run also failed ir, only
-on the pending row of run 021's drop, removed during the run (ir run alone
-then passes), and the ECO revision's mutants stay a `tool:` row. That miss is new in run 022 and has had one
-attempt, so it does not yet count as a miss that three attempts left. Every
-open item stands in `signoff/pending` with its figure, and run 022's record
-gives the tool's lines, causes and fixes.
+Release 1.0 is declared on the databases of runs 021 (partitions) and 023
+(top), as the table above and the list below give them. Signed off, by
+SIGNOFF PASS of the `signoff` command:
+
+- `pec_lane` and `pec_history`, base and ECO revisions (run 021, flow
+  commit 9028ca3, ECO stages of commits 5179fad and earlier);
+- `pec_top`, base revision (run 023: 29 checks passed, drc and lvs among
+  them; flow commit d1a5cf7 on the top of run 022, commits 8b2bd3f,
+  1cd08b4 and e09d806). Its figures are recorded in `runs/signoff.csv`.
+
+Not signed off:
+
+- `pec_top`, ECO revision: SIGNOFF OPEN (run 023). Every check passes,
+  frozen, equiv, drc and lvs among them, but mutants: 23 of 30 caught
+  against 26 over all modules (18 of 20 in control logic, which passes).
+  The seven survivors are reached by no legal stimulus
+  (doc/verification.rst section 10.6), and the command did not try them
+  for equivalence on this revision because the design is too large; the
+  item stands in `signoff/pending` as a `tool:` row after three runs
+  (runs 021, 022 and 023) with the same draw and survivors. Its figures
+  are recorded in `runs/signoff.csv`.
+
+Not done, and weaknesses:
+
+- One `make signoff` from an empty build folder has not been run. The
+  databases were made by the stage targets in the order that `make
+  signoff` runs them, over several runs and commits: the partitions in run
+  021, the top from its floorplan in run 022 and its last repair pass in
+  run 023. The split rule of commit d1a5cf7 has run on that top only, not
+  through a rebuild from the floorplan.
+- The signed top keeps the four clock buffers that run 022's repair put in
+  series on one leaf of `u_stream_in`; the arrivals behind them were
+  settled with them in place (runs/023, section 2).
+- Sign-off's drc deck ran on 274 of the top's 1,368 windows, the ones that
+  the command draws; the others were not checked.
+- Paths through the SRAM macros rest on typical-only views.
+
+Run 023 removed the last clock-pin slew miss of run 022 (67.4 ps at TT on
+`u_stream_in/lane_data[130]`, against 60 ps): the repair on the routed top
+had put that leaf's new buffer at the centre of three sinks that spread
+122 um, round after round. A net whose sinks lie farther apart than from
+their driver now moves its farthest sink alone to a buffer beside it; the
+worst clock pin is 46.95 ps at TT on the base top and 46.50 ps on the ECO
+top. Run 022 had found the causes of run 021's two other misses at the
+top, port-register skew (sign-off's target taken by the balance) and the
+static drop (M8 and M9 meshes doubled); runs/022 gives them.
 
 The RTL is frozen at commit e4d1edb, with the two later changes that
 runs/013 and runs/016 give (the top's `scan_in` wiring and the TAPS range
@@ -63,39 +100,9 @@ check). The ECO revision (ECO 1 and ECO 2, specification section 10) is
 kept as patches in `eco/`, applied by `make eco-sources`, and made on the
 base's routed databases by one scripted stage a level.
 
-Run 022 found the causes of run 021's two misses at the top and rebuilt
-the top of both revisions from its floorplan:
-
-- Port-register skew: sign-off holds the port registers within 5% of the
-  period of the mean arrival of all registers of `clk`, each read midway
-  between early and late; the flow had balanced them around their own
-  mean late arrival, 32 to 58 ps early. The balance now takes sign-off's
-  target through the sign-off SDC library that the constraints source: 15.28 ps at SS
-  against 47.05 ps (was 57.96 ps).
-- Static drop: sign-off draws each partition's whole current at one node
-  over its middle; a voltage map of the grid there (`scripts/ir_map.tcl`)
-  put most of the drop in the top's M8 straps. M8 and M9 now carry pairs
-  every 5.4 and 10.8 um: 1.81% on VDD and 1.45% on VSS against 2% (was
-  3.22%).
-- The repair on the routed top stacked four clock buffers in series on one
-  leaf, which cost 15.4 ps of hold (repaired by a further final round) and
-  leaves one clock pin at 67.4 ps of slew. The flow no longer does so
-  (commit e09d806); the databases of run 022 were repaired before it.
-
-Open items:
-
-- Base top, clocks: clock-pin slew 67.4 ps at TT against 60 ps on
-  `u_stream_in/lane_data[130]` (cause above).
-- Base top, record: no reference row while the top misses.
-- ECO top: ECO 2 made on run 022's base top (195 cells added, 61 removed,
-  0 moved). Its whole sign-off run, drc included, passes every check but
-  clocks (the base's one slew miss, 66.1 ps) and the reference record;
-  the load over its limit in run 021 is buffered by the ECO stage now.
-- ECO top, record: no reference row while it misses.
-- Mutants of the ECO revision: 23 of 30 against 26 (`tool:` row); the
-  seven survivors are reached by no legal stimulus (doc/verification.rst
-  section 10.6). Run again in runs 021 and 022 (signoff 1.6d) with the
-  same result.
+Every open item stands in `signoff/pending` with its figure. There is no
+`tb/pending`, which the command reads as an empty list: no testbench miss
+is open.
 
 ## Using the repository
 
