@@ -727,6 +727,10 @@ Control logic  18 of 20  14   met
 
 An earlier run, made before the directed jobs were extended and before the
 RTL patches were last changed, gave the same figures and the same survivors.
+The whole sign-off runs of the ECO top in runs 022 and 023 (``-j 6``) drew
+the same 30 mutants and left the same seven survivors; their
+``mutants.csv`` files were compared, and differ only in two mutants that
+run 022 caught by a failing check and run 023 by a hang.
 Three survivors of the full draw and both of the control draw are those of
 section 8. The other four are listed in the table below. The command did not
 try any survivor for changes that no output uses, because the design is too

@@ -100,6 +100,13 @@ runs 022 and 023.
 
 The record check writes the figures with ``--record`` and does not
 compare them in that run; ``runs/signoff.csv`` now holds the top's row.
+A second whole run on the same database with the release bars,
+``signoff run signoff/pec_top.toml -j 8 --release --out
+build/signoff/pec_top_release``, compared them::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The drc deck ran on 274 of the die's 1,368 windows, as the command draws
 them.
 

@@ -55,7 +55,9 @@ SIGNOFF PASS of the `signoff` command:
   commit 9028ca3, ECO stages of commits 5179fad and earlier);
 - `pec_top`, base revision (run 023: 29 checks passed, drc and lvs among
   them; flow commit d1a5cf7 on the top of run 022, commits 8b2bd3f,
-  1cd08b4 and e09d806). Its figures are recorded in `runs/signoff.csv`.
+  1cd08b4 and e09d806). Its figures are recorded in `runs/signoff.csv`,
+  and a second whole run with `--release` compared them and passed all 30
+  checks that apply.
 
 Not signed off:
 
@@ -130,6 +132,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
 | `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views |
+| `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
 CI runs the model checks, the case regeneration, `signoff --only
