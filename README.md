@@ -142,8 +142,8 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit 219d110 took 736 s for all of it on the 15-core
-build machine, beside other runs (runs/022).
+clean clone of commit aa5c270 took 776 s for all of it on the 15-core
+build machine, beside a sign-off run (run 023).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
