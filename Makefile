@@ -83,6 +83,18 @@ signoff-top-eco:
 parasitics-%:
 	$(SIGNOFF) run signoff/$*.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
 
+# Two targets of this make side by side, each in a make of its own; the
+# line fails if either did, once both have ended
+side_by_side = $(MAKE) $(1) & first=$$!; $(MAKE) $(2) & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
+
+# The thread counts that made the delivered databases, since a flow repeats
+# exactly only at the same count: the partitions at the flows' defaults
+# side by side (run 021), the top at 8 and 12 (runs 022 and 023), the ECO
+# partitions at 3 (run 021) and the ECO top at 4 (run 023)
+SIGNOFF_TOP_CORES = TOP_CORES=8 TOP_ROUTE_CORES=12
+SIGNOFF_ECO_CORES = FLOW_CORES=3 ROUTE_CORES=3
+
 # Every level from a clean checkout to GDS, then the command and the own
 # checks. The partitions come first, because the top reads their views, and
 # each level gets its repair on the routed database with the parasitics
@@ -95,20 +107,18 @@ parasitics-%:
 # it, and the third split the one slow leaf that they left. A pass that
 # changes nothing leaves the routing as it stands.
 signoff:
-	$(MAKE) lane-gds
-	$(MAKE) history-gds
+	$(call side_by_side,lane-gds,history-gds)
 	-$(MAKE) -k parasitics-pec_lane parasitics-pec_history
-	$(MAKE) lane-fix
-	$(MAKE) history-fix
-	$(MAKE) top-gds
+	$(call side_by_side,lane-fix,history-fix)
+	$(MAKE) top-gds $(SIGNOFF_TOP_CORES)
 	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix
+	$(MAKE) top-fix $(SIGNOFF_TOP_CORES)
 	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final
+	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
 	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final
+	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
 	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final
+	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
 	$(MAKE) -k signoff-base signoff-eco
 
 # Hand-off views follow from the best routed databases, signed off or not
@@ -117,10 +127,10 @@ signoff-base:
 
 # The top's ECO stage reads the ECO history's views
 signoff-eco:
-	$(MAKE) eco-lane
-	$(MAKE) eco-history
+	$(MAKE) eco-lane $(SIGNOFF_ECO_CORES)
+	$(MAKE) eco-history $(SIGNOFF_ECO_CORES)
 	$(MAKE) eco-history-views
-	$(MAKE) eco-top
+	$(MAKE) eco-top TOP_CORES=4
 	$(MAKE) -k signoff-lane-eco signoff-history-eco signoff-top-eco checks handoff REVISION=eco
 
 # The own checks run whole, and the target fails if any of them failed
