@@ -88,10 +88,14 @@ parasitics-%:
 side_by_side = $(MAKE) $(1) & first=$$!; $(MAKE) $(2) & second=$$!; \
 	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
 
-# The thread counts that made the delivered databases, since a flow repeats
-# exactly only at the same count: the partitions at the flows' defaults
-# side by side (run 021), the top at 8 and 12 (runs 022 and 023), the ECO
-# partitions at 3 (run 021) and the ECO top at 4 (run 023)
+# The thread counts that made the delivered databases: the partitions at
+# the flows' defaults side by side (run 021), the top at 8 and 12 (runs 022
+# and 023), the ECO partitions at 3 (run 021) and the ECO top at 4 (run
+# 023). At the same count, a clean rebuild of the lane in run 023 repeated
+# synthesis, placement, the clock tree and the global route exactly, but
+# not the detailed route (4,032 against 4,068 violations after its first
+# iteration on the same guides), so a rebuild gives its own databases and
+# its own sign-off figures.
 SIGNOFF_TOP_CORES = TOP_CORES=8 TOP_ROUTE_CORES=12
 SIGNOFF_ECO_CORES = FLOW_CORES=3 ROUTE_CORES=3
 

@@ -131,7 +131,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views, at the thread counts that made the delivered databases; not run whole yet, and by the stages' times of runs 021 to 023 about 9 hours on the build machine |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views, at the thread counts that made the delivered databases (the detailed router does not repeat its result exactly, so a rebuild's figures are its own, runs/023); not run whole yet, and by the stages' times of runs 021 to 023 about 9 hours on the build machine |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
