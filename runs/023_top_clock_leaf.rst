@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 023: the top's last clock-pin slew, top signed off
-=====================================================
+======================================================
 
 Run 023 removed the one miss that run 022 left at the top of both
 revisions, the slew at one clock pin, at its cause in the repair on the
@@ -204,12 +204,67 @@ the partitions' chains, four-state outputs, port skew, heating loop (13
 cycles), throughput (34.006 Gpixel/s) and the layout figures. ``make
 handoff REVISION=eco`` wrote 33 files.
 
-5. Not done
+5. Partitions from an empty build folder
+========================================
+
+To test how far the committed flow repeats, a clean clone of commit
+``0c22ddb`` with an empty build folder of its own ran the first stages of
+``make signoff``: ``make lane-gds`` and ``make history-gds`` side by side
+(36 minutes), the partitions' parasitics, and ``make lane-fix`` and ``make
+history-fix`` side by side. Its databases were compared with those of run
+021 in this build folder, made at the same thread counts, by listing every
+instance with its master, location and orientation, and by the global
+router's guide files:
+
+===========================  ==================  ==================
+Stage                        ``pec_lane``        ``pec_history``
+===========================  ==================  ==================
+Synthesis (database)         same bytes          same bytes
+Placement                    same instances      same instances
+Clock tree and global route  same instances,     same instances,
+                             same guides         same guides
+Detailed route               differs             differs
+===========================  ==================  ==================
+
+The detailed router's first iteration ended with 4,032 violations on the
+lane against 4,068 in run 021, on the same guides and at 8 threads both
+times (history: 5,877 against 5,891); both routes end with 0 violations.
+So a rebuild repeats the flow up to detailed routing, and then gives
+databases of its own. On sign-off's parasitics of each, the repair then
+read:
+
+====================  ======================  ======================
+Repair on the routed  Run 021 (delivered)     Clean rebuild, run 023
+====================  ======================  ======================
+Lane, before          +66.1 / +6.2 ps         +65.6 / +5.8 ps
+Lane, after           +66.0 / +6.0 ps,        +65.6 / +6.9 ps,
+                      2 cells                 4 cells
+History, before       +69.5 / +6.4 ps         +68.8 / +5.0 ps
+History, after        nothing to change       +68.8 / +6.6 ps, 2 cells
+====================  ======================  ======================
+
+(setup at SS / hold at FF, on the stage's own extraction after the
+repair).
+
+``make signoff-lane`` and ``make signoff-history`` (``SIGNOFF_JOBS=3``) in
+the clean clone then gave ``SIGNOFF PASS pec_lane: 29 passed`` (setup
++64.5 ps, hold +6.9 ps, drop 0.88%) and ``SIGNOFF PASS pec_history: 29
+passed`` (setup +71.7 ps, hold +6.6 ps, drop 0.69%), their record checks
+passing against run 021's rows. The clone's chain went on with ``make
+top-gds``, ``make parasitics-pec_top`` and ``make top-fix`` at 8 and 12
+threads: detailed route ended with 0 violations, and the repair's three
+rounds ended at setup +13.5 ps and hold +6.5 ps on its own extraction
+(run 022's top at the same stage: +22.7 / -3.6 ps), having split 14 clock
+nets. The clone's top was not taken further and not signed off; these
+figures are the clone's, not the delivered databases'.
+
+6. Not done
 ===========
 
-- ``make signoff`` from an empty build folder was not run in this session;
-  the top was repaired once more by its own target on run 022's database,
-  and the partitions of both revisions are run 021's. The split rule of
+- ``make signoff`` from an empty build folder was not run whole: the clean
+  clone of section 5 ran it through the top's first repair only. The
+  delivered top was repaired once more by its own target on run 022's
+  database, and the partitions of both revisions are run 021's. The split rule of
   commit ``d1a5cf7`` has run on this top only, not through a rebuild of
   the top from its floorplan.
 - The four clock buffers that run 022 stacked on one leaf stay in the
