@@ -83,53 +83,26 @@ signoff-top-eco:
 parasitics-%:
 	$(SIGNOFF) run signoff/$*.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*
 
-# Two targets of this make side by side, each in a make of its own; the
-# line fails if either did, once both have ended
-side_by_side = $(MAKE) $(1) & first=$$!; $(MAKE) $(2) & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
-
-# The thread counts that made the delivered databases: the partitions at
-# the flows' defaults side by side (run 021), the top at 8 and 12 (runs 022
-# and 023), the ECO partitions at 3 (run 021) and the ECO top at 4 (run
-# 023). At the same count, a clean rebuild of the lane in run 023 repeated
-# synthesis, placement, the clock tree and the global route exactly, but
-# not the detailed route (4,032 against 4,068 violations after its first
-# iteration on the same guides), so a rebuild gives its own databases and
-# its own sign-off figures.
-SIGNOFF_TOP_CORES = TOP_CORES=8 TOP_ROUTE_CORES=12
-SIGNOFF_ECO_CORES = FLOW_CORES=3 ROUTE_CORES=3
-
-# Every level from a clean checkout to GDS, then the command and the own
-# checks. The partitions come first, because the top reads their views, and
-# each level gets its repair on the routed database with the parasitics
-# that sign-off extracted from it. The repair stops if they are missing.
-# The ECO revision is built on the base's final databases and judged even
-# when the base misses, and the target fails if either revision did.
-# The top's final repair runs three times, each on sign-off's parasitics of
-# the pass before, as the top of runs 022 and 023 was made: the first pass
-# left hold at -15.4 ps behind stacked clock buffers, the second repaired
-# it, and the third split the one slow leaf that they left. A pass that
-# changes nothing leaves the routing as it stands.
+# Both revisions of every level from a clean checkout to GDS, then the
+# command, the own checks and the hand-off views of each: the steps, their
+# order side by side and their thread counts are in flow/signoff.sh. The
+# partitions come first, because the top reads their views, and each level
+# gets its repair on the routed database with the parasitics that sign-off
+# extracted from it. The ECO revision is built on the base's final
+# databases and judged even when the base misses, and the target fails if
+# any step failed or any level did not pass. A step that ended on the same
+# inputs (the tracked files' content) is not run again, so a make signoff
+# that was stopped goes on from the step that it was in.
 signoff:
-	$(call side_by_side,lane-gds,history-gds)
-	-$(MAKE) -k parasitics-pec_lane parasitics-pec_history
-	$(call side_by_side,lane-fix,history-fix)
-	$(MAKE) top-gds $(SIGNOFF_TOP_CORES)
-	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix $(SIGNOFF_TOP_CORES)
-	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
-	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
-	-$(MAKE) parasitics-pec_top
-	$(MAKE) top-fix-final $(SIGNOFF_TOP_CORES)
-	$(MAKE) -k signoff-base signoff-eco
+	MAKE="$(MAKE)" bash flow/signoff.sh
 
 # Hand-off views follow from the best routed databases, signed off or not
 signoff-base:
 	$(MAKE) -k signoff-lane signoff-history signoff-top checks handoff REVISION=base
 
-# The top's ECO stage reads the ECO history's views
+# The top's ECO stage reads the ECO history's views. The ECO partitions are
+# built at the thread counts that made the delivered ones (run 021).
+SIGNOFF_ECO_CORES = FLOW_CORES=3 ROUTE_CORES=3
 signoff-eco:
 	$(MAKE) eco-lane $(SIGNOFF_ECO_CORES)
 	$(MAKE) eco-history $(SIGNOFF_ECO_CORES)

@@ -211,7 +211,8 @@ top-fix:
 # Two more rounds on the repaired top, with sign-off's parasitics of it
 # (make parasitics-pec_top first), each routing only what it changed. In
 # run 021 the repair's last round read -2.7 ps of hold on its own
-# extraction after routing every net again.
+# extraction after routing every net again. Where the rounds changed no
+# cell, the final database, its report and the GDS stand as they are.
 top-fix-final:
 	$(call top_orfs_backend,$(TOP_ROUTE_CORES)) run \
 	  RUN_SCRIPT=$(FIX_SCRIPT) \
@@ -219,9 +220,13 @@ top-fix-final:
 	  FIX_SPEF_DIR=$(TOP_ROOT)/build/signoff/pec_top/parasitics \
 	  FIX_ROUNDS=2 \
 	  $(TOP_FIX_ARGS)
-	$(top_orfs_backend) do-6_report do-gds
-	$(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
-	  RUN_LOG_NAME_STEM=route_report
+	if [ "$$(cat $(TOP_RESULTS)/route_fix_changed.txt)" = 0 ]; then \
+	  echo "top-fix-final: no cell changed, the final database stands"; \
+	else \
+	  $(top_orfs_backend) do-6_report do-gds && \
+	  $(top_orfs_backend) run RUN_SCRIPT=$(TOP_ROOT)/flow/pec_top/route_report.tcl \
+	    RUN_LOG_NAME_STEM=route_report; \
+	fi
 
 # Puts back the functional loads that the scan reorder of runs before
 # commit of scan_end_fix.tcl moved onto a chain's new last flop (runs/021)

@@ -501,6 +501,13 @@ proc destroy_wires { inst touched_name { keep_clock 0 } } {
   }
 }
 
+# The count of new or resized cells over all rounds is written beside the
+# result at the end, where make signoff reads whether another pass would
+# change anything; a stage that stops leaves no count
+set changed_file $::env(RESULTS_DIR)/route_fix_changed.txt
+file delete -force $changed_file
+set changed_total 0
+
 set rounds [expr { [info exists ::env(FIX_ROUNDS)] ? $::env(FIX_ROUNDS) : 1 }]
 for { set round 1 } { $round <= $rounds } { incr round } {
   utl::report "Route fix round $round"
@@ -587,6 +594,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     }
   }
   utl::report "Route fix round $round: [llength $changed] new or resized cells"
+  incr changed_total [llength $changed]
 
   # Wires of every net on a new or resized cell are routed again, and so
   # are those of the cells beside them, whose pins the new cells can cut
@@ -715,3 +723,7 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+set stream [open $changed_file w]
+puts $stream $changed_total
+close $stream
+utl::report "Route fix: $changed_total new or resized cells in all rounds"
