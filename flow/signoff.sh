@@ -5,18 +5,14 @@
 #              views of each (make signoff)
 # -----------------------------------------------------------------------------
 #
-# The steps run in branches side by side, so that the 15 cores stay busy
-# without running more threads than that for long:
-#
-#   1. each partition to GDS, sign-off's parasitics of it and its repair on
-#      the routed database (two branches)
-#   2. the top to GDS and its repairs (8 threads, 12 in detailed route), and
-#      beside it the partitions' sign-offs, both ECO partitions, the ECO
-#      history's views and the ECO partitions' sign-offs (3 threads)
-#   3. the top's sign-off (11 jobs), and beside it the ECO top (4 threads)
-#   4. the ECO top's sign-off (11 jobs), and beside it the base revision's
-#      own checks and hand-off views
-#   5. the ECO revision's own checks and hand-off views
+# The steps form a graph (section Steps below): each starts once the steps
+# that it reads have ended, in the order listed, while the threads that the
+# running steps take stay within SIGNOFF_CORES (16, against 15 cores, since
+# each step's count is its typical load, not its peak). A step that is ready
+# but does not fit holds back the steps listed after it, so that the top's
+# long steps are not starved by short ones. In run 024 a fixed order of
+# branches left the top's finished flow waiting 1.6 hours for the ECO
+# partitions.
 #
 # Every step that ends well is noted in build/signoff-steps with a hash of
 # the repository's inputs (every tracked file but the documents, the run
@@ -25,12 +21,13 @@
 # on from the step that it was in; any change of an input's content runs
 # every step again, whatever the files' dates.
 #
-# A step of the flow that fails ends its branch, and make signoff then
-# fails. A sign-off or own check that does not pass is noted, the other
-# steps go on, and make signoff fails at the end with the list.
+# A step of the flow that fails leaves out every step that reads it, and
+# make signoff then fails. A sign-off or own check that does not pass is
+# noted, the steps that read its reports still run, and make signoff fails
+# at the end with the list.
 #
 # The thread counts are those that made the delivered databases (runs 021
-# to 023). Detailed routing does not repeat its result exactly at the same
+# to 024). Detailed routing does not repeat its result exactly at the same
 # count (runs/023), so a rebuild's figures are its own.
 
 set -u
@@ -101,45 +98,22 @@ parasitics() {
   echo "signoff.sh: $name ended $(date -u +%FT%TZ)"
 }
 
-# Two functions side by side; fails if either did, once both have ended
-side_by_side() {
-  ( "$1" ) &
-  local first=$!
-  ( "$2" ) &
-  local second=$!
-  local status=0
-  wait $first || status=1
-  wait $second || status=1
-  return $status
-}
-
 # =============================================================================
-# Branches
+# Steps
 # =============================================================================
 
 TOP_CORES="TOP_CORES=8 TOP_ROUTE_CORES=12"
 ECO_CORES="FLOW_CORES=3 ROUTE_CORES=3"
-
-lane() {
-  flow lane-gds lane-gds
-  parasitics lane-parasitics pec_lane 4
-  flow lane-fix lane-fix
-}
-
-history() {
-  flow history-gds history-gds
-  parasitics history-parasitics pec_history 4
-  flow history-fix history-fix
-}
+SIGNOFF_CORES=${SIGNOFF_CORES:-16}
 
 # The top's final repair runs up to three times, each on sign-off's
 # parasitics of the pass before, as the top of runs 022 and 023 was made:
 # there the first pass left hold at -15.4 ps behind stacked clock buffers,
 # the second repaired it, and the third split the one slow leaf that they
 # left. A pass that changed no cell ends the passes, since the next one
-# would read the same parasitics and decide the same.
-top() {
-  flow top-gds top-gds $TOP_CORES
+# would read the same parasitics and decide the same (run 024: the first
+# pass changed none).
+top_final() {
   parasitics top-parasitics-0 pec_top 4
   flow top-fix top-fix $TOP_CORES
   local pass
@@ -153,68 +127,113 @@ top() {
   done
 }
 
-# The ECO top reads the ECO history's views
-partitions_judged_and_eco() {
-  judge signoff-lane signoff-lane SIGNOFF_JOBS=3
-  judge signoff-history signoff-history SIGNOFF_JOBS=3
-  flow eco-lane eco-lane $ECO_CORES
-  flow eco-history eco-history $ECO_CORES
-  flow eco-history-views eco-history-views TOP_CORES=3
-  judge signoff-lane-eco signoff-lane-eco SIGNOFF_JOBS=3
-  judge signoff-history-eco signoff-history-eco SIGNOFF_JOBS=3
-}
+lane_gds()        { flow lane-gds lane-gds; }
+history_gds()     { flow history-gds history-gds; }
+lane_fix()        { parasitics lane-parasitics pec_lane 4; flow lane-fix lane-fix; }
+history_fix()     { parasitics history-parasitics pec_history 4; flow history-fix history-fix; }
+top_gds()         { flow top-gds top-gds $TOP_CORES; }
+eco_lane()        { flow eco-lane eco-lane $ECO_CORES; }
+eco_history()     { flow eco-history eco-history $ECO_CORES; }
+eco_views()       { flow eco-history-views eco-history-views TOP_CORES=3; }
+eco_top()         { flow eco-top eco-top TOP_CORES=4; }
+signoff_top()     { judge signoff-top signoff-top SIGNOFF_JOBS=8; }
+signoff_top_eco() { judge signoff-top-eco signoff-top-eco SIGNOFF_JOBS=8; }
+signoff_lane()    { judge signoff-lane signoff-lane SIGNOFF_JOBS=3; }
+signoff_history() { judge signoff-history signoff-history SIGNOFF_JOBS=3; }
+signoff_lane_eco()    { judge signoff-lane-eco signoff-lane-eco SIGNOFF_JOBS=3; }
+signoff_history_eco() { judge signoff-history-eco signoff-history-eco SIGNOFF_JOBS=3; }
+checks_base()     { judge checks-base checks REVISION=base; }
+handoff_base()    { judge handoff-base handoff REVISION=base; }
+checks_eco()      { judge checks-eco checks REVISION=eco; }
+handoff_eco()     { judge handoff-eco handoff REVISION=eco; }
 
-top_judged() {
-  judge signoff-top signoff-top SIGNOFF_JOBS=11
+# step NAME KIND THREADS "STEPS IT READS": in the order of their start.
+# KIND flow: its failure leaves out the steps that read it; judge: the
+# steps that read its reports run whatever its verdict. The ECO top merges
+# both ECO partitions' GDS and reads the ECO history's views; the own
+# checks and the hand-off read each level's sign-off parasitics.
+declare -A KIND THREADS READS STATE
+ORDER=()
+step() {
+  ORDER+=("$1")
+  KIND[$1]=$2
+  THREADS[$1]=$3
+  READS[$1]=$4
+  STATE[$1]=waiting
 }
-
-eco_top() {
-  flow eco-top eco-top TOP_CORES=4
-}
-
-top_eco_judged() {
-  judge signoff-top-eco signoff-top-eco SIGNOFF_JOBS=11
-}
-
-base_checks() {
-  judge checks-base checks REVISION=base
-  judge handoff-base handoff REVISION=base
-}
-
-eco_checks() {
-  judge checks-eco checks REVISION=eco
-  judge handoff-eco handoff REVISION=eco
-}
+step lane_gds            flow   6  ""
+step history_gds         flow   6  ""
+step lane_fix            flow   6  "lane_gds"
+step history_fix         flow   6  "history_gds"
+step top_gds             flow   10 "lane_fix history_fix"
+step top_final           flow   10 "top_gds"
+step eco_lane            flow   3  "lane_fix"
+step eco_history         flow   3  "history_fix"
+step eco_views           flow   3  "eco_history"
+step eco_top             flow   4  "top_final eco_lane eco_views"
+step signoff_top         judge  8  "top_final"
+step signoff_top_eco     judge  8  "eco_top"
+step signoff_lane        judge  3  "lane_fix"
+step signoff_history     judge  3  "history_fix"
+step signoff_lane_eco    judge  3  "eco_lane"
+step signoff_history_eco judge  3  "eco_views"
+step checks_base         judge  3  "signoff_top signoff_lane signoff_history"
+step handoff_base        judge  2  "signoff_top signoff_lane signoff_history"
+step checks_eco          judge  3  "signoff_top_eco signoff_lane_eco signoff_history_eco"
+step handoff_eco         judge  2  "signoff_top_eco signoff_lane_eco signoff_history_eco"
 
 # =============================================================================
 # Order
 # =============================================================================
 
-# A failed flow step of the base top leaves nothing for the later steps
-# of either revision; one of the ECO revision leaves the base's steps.
-failed() {
-  grep -q "$1" "$FAILED"
-}
-
-side_by_side lane history || { echo "signoff.sh: a partition's flow failed"; exit 1; }
-side_by_side top partitions_judged_and_eco
-if failed '^top-'; then
-  echo "signoff.sh: the top's flow failed: $(tr '\n' ' ' < "$FAILED")"
-  exit 1
-fi
-if failed '^eco-'; then
-  echo "signoff.sh: an ECO partition's flow failed, the base revision goes on"
-  top_judged
-  base_checks
-else
-  side_by_side top_judged eco_top
-  if failed '^eco-top$'; then
-    base_checks
+declare -A TASK_OF
+used=0
+running=0
+while :; do
+  started=0
+  for name in "${ORDER[@]}"; do
+    [ "${STATE[$name]}" = waiting ] || continue
+    ready=1
+    dropped=0
+    for before in ${READS[$name]}; do
+      case ${STATE[$before]} in
+        ended) ;;
+        failed) [ "${KIND[$before]}" = judge ] || dropped=1 ;;
+        left) dropped=1 ;;
+        *) ready=0 ;;
+      esac
+    done
+    if [ $dropped = 1 ]; then
+      STATE[$name]=left
+      echo "signoff.sh: $name left out, a flow step that it reads failed"
+      echo "$name (left out)" >> "$FAILED"
+      started=1
+      continue
+    fi
+    [ $ready = 1 ] || continue
+    if [ $running -gt 0 ] && [ $((used + THREADS[$name])) -gt $SIGNOFF_CORES ]; then
+      break
+    fi
+    ( "$name" ) &
+    TASK_OF[$!]=$name
+    STATE[$name]=running
+    used=$((used + THREADS[$name]))
+    running=$((running + 1))
+    started=1
+  done
+  [ $started = 1 ] && continue
+  [ $running = 0 ] && break
+  wait -n -p pid
+  status=$?
+  name=${TASK_OF[$pid]}
+  if [ $status = 0 ]; then
+    STATE[$name]=ended
   else
-    side_by_side top_eco_judged base_checks
-    eco_checks
+    STATE[$name]=failed
   fi
-fi
+  used=$((used - THREADS[$name]))
+  running=$((running - 1))
+done
 
 if [ -s "$FAILED" ]; then
   echo "signoff.sh: failed or not passed: $(tr '\n' ' ' < "$FAILED")"
