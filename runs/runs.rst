@@ -116,4 +116,17 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 023   ``pec_top``      ECO 2, sign-off        +16.7     0         +5.9      0         0      4,844 cells  023_top_clock_leaf.rst
                        (OPEN: mutants,
                        ``tool:`` row)
+024   ``pec_lane``     sign-off (PASS),       +64.8     0         +7.2      0         0      3,213 cells  024_make_signoff.rst
+                       ``make signoff``
+024   ``pec_history``  sign-off (PASS),       +71.9     0         +7.3      0         0      4,460 cells  024_make_signoff.rst
+                       ``make signoff``
+024   ``pec_lane``     ECO 1, sign-off        +63.9     0         +6.5      0         0      3,243 cells  024_make_signoff.rst
+                       (PASS)
+024   ``pec_history``  ECO 2, sign-off        +70.6     0         +7.4      0         0      4,485 cells  024_make_signoff.rst
+                       (PASS)
+024   ``pec_top``      repair on the routed   +44.4     0         +6.2      0         \-     \-           024_make_signoff.rst
+                       top, final stage
+024   ``pec_top``      sign-off (FAIL:        +43.7     0         +6.2      0         0      4,833 cells  024_make_signoff.rst
+                       record only),
+                       ``make signoff``
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

@@ -73,12 +73,27 @@ Not signed off:
 
 Not done, and weaknesses:
 
-- One `make signoff` from an empty build folder has not been run. The
-  databases were made by the stage targets in the order that `make
-  signoff` runs them, over several runs and commits: the partitions in run
-  021, the top from its floorplan in run 022 and its last repair pass in
-  run 023. The split rule of commit d1a5cf7 has run on that top only, not
-  through a rebuild from the floorplan.
+- One `make signoff` from an empty build folder has not run to its end.
+  Run 024 (runs/024_make_signoff.rst) started it on a clean clone of
+  commit 1408e71 with an empty build folder: both partitions of both
+  revisions were rebuilt and gave SIGNOFF PASS, and the top was rebuilt
+  from synthesis to its final repair and passed every sign-off check that
+  applies but the record: its setup slack at SS, +43.7 ps, lies 27.6 ps
+  above the +16.0 ps recorded for the delivered top, outside the record's
+  tolerance of 18.8 ps (SIGNOFF FAIL on record only; not recorded, and the
+  delivered databases were not replaced). The run was
+  stopped before the ECO top's sign-off and the own checks and hand-off of the
+  ECO revision. The steps that ended are noted with the hash of their
+  inputs, so `make signoff` in that clone goes on from the ECO top's
+  sign-off. The delivered databases were made by the stage targets in
+  the order that `make signoff` runs them, over several runs and commits:
+  the partitions in run 021, the top from its floorplan in run 022 and its
+  last repair pass in run 023.
+- `make signoff` of commit 2b14e6c, which starts each step once the steps
+  that it reads have ended, has been tried only with a stand-in for make
+  that logs its arguments; run 024 ran the fixed branches of commit
+  1408e71, in which the finished top waited 1.7 hours for the ECO
+  partitions.
 - The signed top keeps the four clock buffers that run 022's repair put in
   series on one leaf of `u_stream_in`; the arrivals behind them were
   settled with them in place (runs/023, section 2).
@@ -131,7 +146,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views, at the thread counts that made the delivered databases (the detailed router does not repeat its result exactly, so a rebuild's figures are its own, runs/023); not run whole yet, and by the stages' times of runs 021 to 023 about 9 hours on the build machine |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71 |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
@@ -142,8 +157,8 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit aa5c270 took 776 s for all of it on the 15-core
-build machine, beside a sign-off run (run 023).
+clean clone of commit 2b14e6c took 836 s for all of it (7 passed) on the
+15-core build machine, beside a sign-off run (run 024).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
