@@ -91,7 +91,7 @@ and changed nothing.
 The top's branch ended at 14:33 and then waited until 16:16 for the
 branch beside it (the partitions' sign-offs and the ECO partitions), since
 step 3 starts only once both branches of step 2 have ended: about 1.7
-hours in which the machine ran 3 threads. Commit ``2b14e6c`` therefore
+hours in which the load average stood near 3. Commit ``2b14e6c`` therefore
 makes ``make signoff`` a graph of steps, each starting once the steps that
 it reads have ended, within 16 threads' worth of load, in a fixed priority
 (the top's steps first). It was tried with the stand-in for make only
@@ -143,6 +143,22 @@ off, or the delivered ones stay and the rebuild stands as a repeat outside
 the record's tolerance. Neither was done in this run. Whether the rebuild has stacked clock buffers on a leaf, as the delivered
 top has (runs/023, section 2), was not looked at.
 
+The base revision's own checks on the rebuild (``checks-base``, 17:03 to
+17:20) passed scan shift, four-state outputs, heating loop (13 cycles),
+throughput (34.006 Gpixel/s), the layout figures, port skew, the drop at
+the partitions' pins (worst 0.86%), at the top's cells (0.53%) and summed
+(worst 12.19 mV of 21.0), and flat setup (+220.1 ps at FF, slow corner
+passing), but failed flat hold at the fast corner in both modes::
+
+    flat_timing fast func: FAIL hold WNS -3.4 ps
+    u_lane0    input  hold        -3.4        1  u_stream_in/lane_data[15]$_DFFE_PP_/QN -> u_lane0/u_input/in_data[15]$_DFF_P_/D
+
+Sign-off at the top, which times the lanes by their views, read +6.2 ps
+of hold; flat timing of the same extractions reads one lane input 3.4 ps
+short. The margin of 6 ps that the repair keeps was not enough for this
+one input in the rebuild; its cause was not looked into. ``handoff-base``
+(17:20 to 17:25) ended.
+
 Layout pictures of the rebuilt levels: ``runs/pictures/pec_lane_024.png``,
 ``runs/pictures/pec_history_024.png`` and ``runs/pictures/pec_top_024.png``
 (the final databases, drawn by ``scripts/layout_picture.sh`` and ``make
@@ -152,15 +168,18 @@ logic's place are those of runs 022 and 023.
 4. Not done
 ===========
 
-- The run was stopped at the landing time while the ECO top's sign-off
-  (started 17:03) and the base revision's own checks (started 17:03) were
-  running; neither had ended, and the ECO revision's own checks and
-  hand-off and the base revision's hand-off had not started. Every step
+- The run was stopped while the ECO top's sign-off (started 17:03) was
+  running; the base revision's own checks and hand-off ended (section
+  3), the ECO top's sign-off had not, and the ECO revision's own checks
+  and hand-off had not started. Every step
   listed as ended in section 2 is noted with the hash of its inputs in the
   clone's ``build/signoff-steps``, so ``make signoff`` in that clone, while
   its build folder stands, goes on from those steps.
 - The rebuilt top failed the record check (section 3); it was not
   recorded, and the delivered databases were not replaced.
+- The rebuild's flat hold at the fast corner misses by 3.4 ps at one lane
+  input (section 3); it was not repaired, and its cause was not looked
+  into.
 - ``make signoff`` of commit ``2b14e6c`` (the graph of steps) has been run
   only with a stand-in for make that logs its arguments: every step in
   order with none run twice, a second call running nothing, a failed ECO

@@ -81,7 +81,9 @@ Not done, and weaknesses:
   applies but the record: its setup slack at SS, +43.7 ps, lies 27.6 ps
   above the +16.0 ps recorded for the delivered top, outside the record's
   tolerance of 18.8 ps (SIGNOFF FAIL on record only; not recorded, and the
-  delivered databases were not replaced). The run was
+  delivered databases were not replaced). Its own checks passed but flat
+  hold at the fast corner, -3.4 ps at one lane input
+  (`u_lane0/u_input/in_data[15]`), where the top's sign-off read +6.2 ps. The run was
   stopped before the ECO top's sign-off and the own checks and hand-off of the
   ECO revision. The steps that ended are noted with the hash of their
   inputs, so `make signoff` in that clone goes on from the ECO top's
