@@ -171,10 +171,12 @@ logic's place are those of runs 022 and 023.
 - The run was stopped while the ECO top's sign-off (started 17:03) was
   running; the base revision's own checks and hand-off ended (section
   3), the ECO top's sign-off had not, and the ECO revision's own checks
-  and hand-off had not started. Every step
-  listed as ended in section 2 is noted with the hash of its inputs in the
-  clone's ``build/signoff-steps``, so ``make signoff`` in that clone, while
-  its build folder stands, goes on from those steps.
+  and hand-off had not started. The steps
+  that ended well are noted with the hash of their inputs in the clone's
+  ``build/signoff-steps``, so ``make signoff`` in that clone, while its
+  build folder stands, skips them; the top's sign-off and the base
+  revision's own checks, which did not pass, run again with the ECO
+  revision's remaining steps.
 - The rebuilt top failed the record check (section 3); it was not
   recorded, and the delivered databases were not replaced.
 - The rebuild's flat hold at the fast corner misses by 3.4 ps at one lane

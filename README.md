@@ -86,8 +86,8 @@ Not done, and weaknesses:
   (`u_lane0/u_input/in_data[15]`), where the top's sign-off read +6.2 ps. The run was
   stopped before the ECO top's sign-off and the own checks and hand-off of the
   ECO revision. The steps that ended are noted with the hash of their
-  inputs, so `make signoff` in that clone goes on from the ECO top's
-  sign-off. The delivered databases were made by the stage targets in
+  inputs, so `make signoff` in that clone skips them and runs the rest (the
+  top's sign-off and base checks again, as they did not pass). The delivered databases were made by the stage targets in
   the order that `make signoff` runs them, over several runs and commits:
   the partitions in run 021, the top from its floorplan in run 022 and its
   last repair pass in run 023.
