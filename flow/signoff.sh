@@ -15,11 +15,15 @@
 # partitions.
 #
 # Every step that ends well is noted in build/signoff-steps with a hash of
-# the repository's inputs (every tracked file but the documents, the run
+# the inputs that it reads (every tracked file but the documents, the run
 # records and the README), and a later make signoff on the same inputs does
 # not run it again. A make signoff that the machine stopped therefore goes
-# on from the step that it was in; any change of an input's content runs
-# every step again, whatever the files' dates.
+# on from the step that it was in, and any change of an input's content
+# runs every step that reads it again, whatever the files' dates. The
+# partitions' steps leave out the files that only the top's steps read
+# (this driver, flow/top.mk, flow/pec_top and the partition views' script),
+# so that a change to the top's flow rebuilds the top on the partitions
+# that it has.
 #
 # A step of the flow that fails leaves out every step that reads it, and
 # make signoff then fails. A sign-off or own check that does not pass is
@@ -48,10 +52,15 @@ mkdir -p "$STEPS"
 hash_of() {
   git ls-files -z -- "$@" | xargs -0 sha256sum | sha256sum | cut -c1-16
 }
-flow_inputs=$(hash_of . ':!:doc' ':!:runs' ':!:README.md' ':!:.ci' ':!:signoff/pending')
+not_inputs=(':!:doc' ':!:runs' ':!:README.md' ':!:.ci' ':!:signoff/pending')
+top_only=(':!:flow/signoff.sh' ':!:flow/top.mk' ':!:flow/pec_top' ':!:flow/scripts/top_abstract.tcl')
+flow_inputs=$(hash_of . "${not_inputs[@]}")
 judge_inputs=$flow_inputs-$(hash_of signoff/pending runs/signoff.csv)
-[ ${#flow_inputs} = 16 ] && [ ${#judge_inputs} = 33 ] || { echo "signoff.sh: no hash of the inputs"; exit 1; }
-echo "signoff.sh: inputs $judge_inputs, $(date -u +%FT%TZ)"
+partition_inputs=$(hash_of . "${not_inputs[@]}" "${top_only[@]}")
+partition_judge_inputs=$partition_inputs-$(hash_of signoff/pending runs/signoff.csv)
+[ ${#flow_inputs} = 16 ] && [ ${#judge_inputs} = 33 ] && [ ${#partition_inputs} = 16 ] \
+  || { echo "signoff.sh: no hash of the inputs"; exit 1; }
+echo "signoff.sh: inputs $judge_inputs, partitions' $partition_judge_inputs, $(date -u +%FT%TZ)"
 
 # run NAME MAKE-ARGUMENTS...: one step, once on its inputs ($inputs)
 run() {
@@ -83,11 +92,19 @@ judge() {
   inputs=$judge_inputs run "$@" || true
 }
 
+# The same for a partition's steps, on the partitions' inputs
+partition_flow() {
+  inputs=$partition_inputs run "$@" || exit 1
+}
+partition_judge() {
+  inputs=$partition_judge_inputs run "$@" || true
+}
+
 # Sign-off's parasitics of a routed database, which the next repair reads.
 # The command ends without a verdict when it runs one check alone, so its
 # exit status is not the step's: the repair stops if the files are missing.
 parasitics() {
-  local name=$1 level=$2 jobs=$3 inputs=$flow_inputs
+  local name=$1 level=$2 jobs=$3 inputs=${4:-$flow_inputs}
   if [ "$(cat "$STEPS/$name" 2> /dev/null)" = "$inputs" ]; then
     echo "signoff.sh: $name ended on these inputs before, not run again"
     return 0
@@ -127,21 +144,21 @@ top_final() {
   done
 }
 
-lane_gds()        { flow lane-gds lane-gds; }
-history_gds()     { flow history-gds history-gds; }
-lane_fix()        { parasitics lane-parasitics pec_lane 4; flow lane-fix lane-fix; }
-history_fix()     { parasitics history-parasitics pec_history 4; flow history-fix history-fix; }
+lane_gds()        { partition_flow lane-gds lane-gds; }
+history_gds()     { partition_flow history-gds history-gds; }
+lane_fix()        { parasitics lane-parasitics pec_lane 4 $partition_inputs; partition_flow lane-fix lane-fix; }
+history_fix()     { parasitics history-parasitics pec_history 4 $partition_inputs; partition_flow history-fix history-fix; }
 top_gds()         { flow top-gds top-gds $TOP_CORES; }
-eco_lane()        { flow eco-lane eco-lane $ECO_CORES; }
-eco_history()     { flow eco-history eco-history $ECO_CORES; }
+eco_lane()        { partition_flow eco-lane eco-lane $ECO_CORES; }
+eco_history()     { partition_flow eco-history eco-history $ECO_CORES; }
 eco_views()       { flow eco-history-views eco-history-views TOP_CORES=3; }
 eco_top()         { flow eco-top eco-top TOP_CORES=4; }
 signoff_top()     { judge signoff-top signoff-top SIGNOFF_JOBS=8; }
 signoff_top_eco() { judge signoff-top-eco signoff-top-eco SIGNOFF_JOBS=8; }
-signoff_lane()    { judge signoff-lane signoff-lane SIGNOFF_JOBS=3; }
-signoff_history() { judge signoff-history signoff-history SIGNOFF_JOBS=3; }
-signoff_lane_eco()    { judge signoff-lane-eco signoff-lane-eco SIGNOFF_JOBS=3; }
-signoff_history_eco() { judge signoff-history-eco signoff-history-eco SIGNOFF_JOBS=3; }
+signoff_lane()    { partition_judge signoff-lane signoff-lane SIGNOFF_JOBS=3; }
+signoff_history() { partition_judge signoff-history signoff-history SIGNOFF_JOBS=3; }
+signoff_lane_eco()    { partition_judge signoff-lane-eco signoff-lane-eco SIGNOFF_JOBS=3; }
+signoff_history_eco() { partition_judge signoff-history-eco signoff-history-eco SIGNOFF_JOBS=3; }
 checks_base()     { judge checks-base checks REVISION=base; }
 handoff_base()    { judge handoff-base handoff REVISION=base; }
 checks_eco()      { judge checks-eco checks REVISION=eco; }

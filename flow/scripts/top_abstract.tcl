@@ -253,3 +253,56 @@ if { $view == "power" } {
   close $stream
   utl::report [format "%s: cells %.2f mW, macros %s" $design $cells_mw $macros]
 }
+
+# =============================================================================
+# Hold share that the timing view leaves out
+# =============================================================================
+
+# write_timing_model gives each arc its delay without the partition's
+# on-chip-variation derates, so a view's hold check at a data input lacks
+# the late derate of the partition's own clock path and the early derate of
+# its data path. At the top this made the view read +7.3 ps of hold at a
+# lane input where the flat netlist read -3.4 ps (run 024,
+# u_lane0/pix_in_data[15]: a 72.9 ps hold arc against 83.8 ps with the
+# derates). The share is the largest gain in any data input's hold slack
+# when the derates are taken away, with every input launched at the clock
+# edge so that the launch itself does not move. The top's repair adds it to
+# the hold uncertainty at the partition's clock pin.
+if { $view != "power" } {
+  set data_inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if { ![sta::is_clock_src [sta::get_port_pin $port]] } {
+      lappend data_inputs $port
+    }
+  }
+  set_input_delay 0 -clock [get_clocks clk] $data_inputs
+  set derated [dict create]
+  foreach port $data_inputs {
+    dict set derated [get_full_name $port] [get_property $port slack_min]
+  }
+  unset_timing_derate
+  set share 0.0
+  set share_port none
+  set judged 0
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    set nominal [get_property $port slack_min]
+    set with [dict get $derated $name]
+    if { $nominal == "INF" || $with == "INF" } {
+      continue
+    }
+    incr judged
+    if { $nominal - $with > $share } {
+      set share [expr { $nominal - $with }]
+      set share_port $name
+    }
+  }
+  if { $judged == 0 } {
+    error "$design $view: no data input with a hold check for the hold share"
+  }
+  set stream [open $::env(ABSTRACT_DIR)/${design}_${view}_hold_share.txt w]
+  puts $stream [format "%.2f %s" $share $share_port]
+  close $stream
+  utl::report [format "%s %s: hold share left out of the view %.2f ps at %s over %d inputs" \
+    $design $view $share $share_port $judged]
+}
