@@ -397,6 +397,27 @@ clocks and parasitics estimated from placement, so its views carry neither
 the partition's clock tree nor its routing, and every figure that rests on
 them is an estimate.
 
+``write_timing_model`` gives every arc of a view its delay without the
+derates of the partition's SDC (5% early and late on cells and nets), so
+a view's hold check at a data input lacks the late derate of the
+partition's clock path to the capturing flop and the early derate of the
+data path inside. In run 024 this made the views read +7.3 ps of hold at
+``u_lane0/pix_in_data[15]`` where flat timing read -3.4 ps: the fast view's
+hold value was 72.9 ps, and the same check with the derates is 83.8 ps.
+Each view's session therefore also measures that share: every data input
+is launched at the clock edge, the derates are taken away, and the largest
+gain in any input's hold slack is written beside the view
+(``pec_lane_fast_hold_share.txt``). The share is 11.29 ps for the lane
+and 9.92 ps for the history at FF, and 19.27 ps and 16.68 ps at SS (run
+025's views). The top's repair on the routed database adds the fast share
+to the hold uncertainty at each partition's ``clk`` pin
+(``flow/pec_top/partition_hold.tcl``), so that its hold margin at the
+partitions' inputs holds in flat timing as well. Sign-off at the top and
+the SDC keep the 8 ps of the specification. The clock-to-output arcs take
+the top's own derates, which apply to every cell arc, so hold behind a
+partition's outputs needs no share (flat +5.6 ps at ``u_lane0`` in run
+024).
+
 The LEF is written with every occupied layer blocked over the outline, and
 the M6 blockage is then cut back to the middle between the partition's two
 bands. The supply pins are the partition's M6 straps.
@@ -630,9 +651,12 @@ The constraints are then read again with ``::clock_tree_built`` set, so
 that every port budget counts from the mean clock arrival, and setup and
 hold are repaired at both corners after the tree and after global route.
 The repair keeps 10 ps of setup and 10 ps of hold margin (``top-cts``,
-``top-grt``). The hold margin covers the 4 to 6 ps by which hold at a
-partition's port reads worse in flat timing than with the partition's
-views. From the tree on, the HB delay cells may be used for hold.
+``top-grt``). The hold margin was set for the 4 to 6 ps by which hold at a
+partition's port read worse in flat timing than with the partition's
+views up to run 023; run 024 found the cause, the derates that the views
+leave out (section 6), and a gap of 10.7 ps at one lane input. The repair
+on the routed database takes that share at the partitions' clock pins.
+From the tree on, the HB delay cells may be used for hold.
 
 8.5 Routing
 -----------

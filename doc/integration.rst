@@ -220,16 +220,16 @@ block's budget.
 ---------------
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The shares and the figures of run 023 are given in the
+their drops add. The shares and the figures of run 025 are given in the
 table below, in percent of the nominal 0.70 V.
 
 ===============  ======  ======================================================
-Level            Share   Run 023 (partitions: run 021)
+Level            Share   Run 025 (partitions' databases: run 024)
 ===============  ======  ======================================================
 ``pec_lane``     1.0%    0.88% (sign-off)
 ``pec_history``  1.0%    0.69% (sign-off)
 ``pec_top``      2.0%    1.81% (sign-off, each partition's current at one
-                         node); 0.86% at the partitions' pins and 0.52% at the
+                         node); 0.86% at the partitions' pins and 0.53% at the
                          top's own cells (project's checks)
 Sum              3.0%    1.74% at lane 3's pins, its own drop included
                          (project's check)
@@ -239,8 +239,8 @@ Sum              3.0%    1.74% at lane 3's pins, its own drop included
 -----------------
 
 Sign-off's power at TT with the activity of the testbench's sustained
-workload is 54.5 mW for a lane, 48.6 mW for the history (run 021) and
-273.9 mW for the block (run 023). The memory macros' part of it comes from their
+workload is 54.5 mW for a lane, 48.6 mW for the history and 273.9 mW
+for the block (run 025; the same figures in runs 021 and 023). The memory macros' part of it comes from their
 typical-only Liberty views. The flow's drop estimate of the placed top takes
 the macros at fixed figures instead: 3 mW for each ``fakeregfile_32x46``,
 8 mW for each ``fakeram7_64x256`` and 5 mW for each ``fakeregfile_128x64``.
@@ -318,6 +318,16 @@ Item                                What the views give instead
 Shift mode                          arcs of the functional mode only
 Driver at an input                  arcs with an ideal edge at the pin, so the chip times
                                     the driver itself
+On-chip variation                   arcs at nominal delay: the partition's 5% early and late
+                                    derates are not in the view, so its hold value at a data
+                                    input is short by up to 11.29 ps in the lane and 9.92 ps in
+                                    the history at FF (19.27 and 16.68 ps at SS), the figure
+                                    that the hand-off writes beside each partition's view
+                                    (``pec_lane_fast_hold_share.txt`` and so on); a chip that
+                                    times with the views adds it to its hold uncertainty at
+                                    the partition's ``clk`` pin, as the top's repair does. The
+                                    top's own view has the same omission, and its share is not
+                                    measured
 Slew dependence of setup and hold   scalar values, although inside a lane each picosecond of
                                     input slew costs about a quarter of a picosecond of
                                     setup at SS
@@ -334,7 +344,7 @@ Routing over the block              blocked on M1 to M9 by the top's view, and b
 
 The top's view is written with the partitions' views of the same revision
 and corner in place of their netlists. Flat timing across the levels
-met setup and hold in run 023 (section 10).
+met setup and hold in run 025 (section 10).
 
 The three SPEF files of a level are sign-off's extraction. The kit's
 extraction rules have one corner, so the three files are identical, and
@@ -398,7 +408,7 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 
 The base revision is signed off at every level. The ECO revision's top is
 not: its one open item of the sign-off pending list is given in the table
-below, from run 023 (flow commit ``d1a5cf7``).
+below, from run 025 (flow commit ``1c50168``).
 
 ==================  =================================================================
 Item                Figure
@@ -407,23 +417,23 @@ ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 2
                     in control logic (which passes); the seven survivors are
                     reached by no legal stimulus (verification notes section
                     10.6), and the command did not try them for equivalence on
-                    this revision. A ``tool:`` row, the same in runs 021, 022 and
-                    023.
+                    this revision. A ``tool:`` row, the same in runs 021 to
+                    025.
 ==================  =================================================================
 
-The top's clock-pin slew, its last miss in run 022, is 46.95 ps at TT in
-the base and 46.50 ps in the ECO revision against 60 ps since run 023.
-The signed top keeps four clock buffers in series on one leaf of
-``u_stream_in``, left by run 022's repair; the arrivals behind them were
-timed and repaired with them in place.
+The top's clock-pin slew, its last miss in run 022, is 54.01 ps at TT in
+the base and 53.79 ps in the ECO revision against 60 ps (run 025). Run
+023's top kept four clock buffers in series on one leaf of
+``u_stream_in``; whether run 025's top keeps such a chain was not looked
+at.
 
 Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
-against 2% since run 022, whose grid doubles the M8 and M9 meshes
-(section 5.1).
+against 2% (run 025; since run 022, whose grid doubles the M8 and M9 meshes
+(section 5.1)).
 
-Setup, hold, data slew and load at the top pass sign-off (run 023), and
+Setup, hold, data slew and load at the top pass sign-off (run 025), and
 flat timing across the levels meets setup and hold at SS and FF in both
-modes (run 023, both revisions). The partitions' views carry scalar setup and hold values at their
+modes (run 025, both revisions: hold +6.5 ps and +5.4 ps at FF). The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

@@ -129,4 +129,20 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 024   ``pec_top``      sign-off (FAIL:        +43.7     0         +6.2      0         0      4,833 cells  024_make_signoff.rst
                        record only),
                        ``make signoff``
+025   ``pec_lane``     sign-off (PASS),       +64.8     0         +7.2      0         0      3,213 cells  025_partition_hold_share.rst
+                       run 024's database
+025   ``pec_history``  sign-off (PASS),       +71.9     0         +7.3      0         0      4,460 cells  025_partition_hold_share.rst
+                       run 024's database
+025   ``pec_lane``     ECO 1, sign-off        +63.9     0         +6.5      0         0      3,243 cells  025_partition_hold_share.rst
+                       (PASS)
+025   ``pec_history``  ECO 2, sign-off        +70.6     0         +7.4      0         0      4,485 cells  025_partition_hold_share.rst
+                       (PASS)
+025   ``pec_top``      repair on the routed   +42.9     0         +6.5      0         \-     \-           025_partition_hold_share.rst
+                       top with the views'
+                       hold share
+025   ``pec_top``      sign-off (PASS),       +42.4     0         +6.5      0         0      4,834 cells  025_partition_hold_share.rst
+                       ``make signoff``
+025   ``pec_top``      ECO 2, sign-off        +43.3     0         +5.4      0         0      4,847 cells  025_partition_hold_share.rst
+                       (OPEN: mutants,
+                       ``tool:`` row)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
