@@ -161,8 +161,8 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit 2b14e6c took 836 s for all of it (7 passed) on the
-15-core build machine, beside a sign-off run (run 024).
+clean clone of commit 6f90416 took 771 s for all of it (7 passed) on the
+15-core build machine with nothing else running (after run 025).
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
