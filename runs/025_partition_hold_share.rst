@@ -204,4 +204,9 @@ databases are run 024's, whose pictures are
   with a share, and flat setup, which the own checks time, passes with
   +21.0 ps at SS.
 - The worst clock-pin slew rose from 45.99 ps (run 024) to 54.01 ps at TT,
-  within the 60 ps bound; its cause was not looked into.
+  within the 60 ps bound. Its pin, ``u_stream_in/lane_data[133]``, hangs
+  on a leaf driven by a long-wire buffer (``wire7107``, BUFx12f at x =
+  129.4 um) whose loads reach to x = 213.4 um: three flops and the buffer
+  ``clock_split_1b_09632`` that the repair's first round put there (read
+  from the final database). Why this leaf is slower than any of run 024's
+  was not looked into.
