@@ -578,8 +578,11 @@ utl::report "ECO 2: [dict size $::touched] nets routed again"
 global_route -end_incremental
 
 # The router can stop on a pin of an untouched cell beside a new one, for
-# want of an access point (DRT-1231). The wires of every net on that cell
-# and on the cells beside it are then removed, and it is run again.
+# want of an access point (DRT-1231). The wires of every net on each cell
+# that it names and on the cells beside them are then removed, and it is
+# run again. A second stop routes every signal net but the clock tree's
+# again: with the neighbours alone, the stops of run 026 moved from pin to
+# pin over three attempts.
 proc nets_beside { inst } {
   set reach [ord::microns_to_dbu 1.0]
   set near [$inst getBBox]
@@ -601,6 +604,7 @@ proc nets_beside { inst } {
   return [lsort -unique $nets]
 }
 
+set route_start [clock seconds]
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch {
@@ -610,15 +614,33 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { !$failed } {
     break
   }
-  if { $attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $route_log -> blocked] } {
+  set blocked {}
+  foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $route_log] {
+    lappend blocked [string map {\\ {}} $name]
+  }
+  set blocked [lsort -unique $blocked]
+  if { $attempt == 3 || [llength $blocked] == 0 } {
     error $message
   }
-  set nets [nets_beside [inst_named [string map {\\ {}} $blocked]]]
+  set nets {}
+  if { $attempt == 2 } {
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
+        lappend nets $net
+      }
+    }
+  } else {
+    foreach name $blocked {
+      lappend nets {*}[nets_beside [inst_named $name]]
+    }
+    set nets [lsort -unique $nets]
+  }
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  utl::report "ECO 2: DRT-1231 at $blocked, [llength $nets] more nets routed again"
+  utl::report "ECO 2: DRT-1231 at [join $blocked {, }], [llength $nets] more nets routed again"
 }
+utl::report "ECO 2: detailed route took [expr { ([clock seconds] - $route_start) / 60 }] minutes"
 
 # =============================================================================
 # Fill and result
