@@ -220,16 +220,16 @@ block's budget.
 ---------------
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. The shares and the figures of run 025 are given in the
-table below, in percent of the nominal 0.70 V.
+their drops add. The shares and the figures of the base revision in run
+026 are given in the table below, in percent of the nominal 0.70 V.
 
 ===============  ======  ======================================================
-Level            Share   Run 025 (partitions' databases: run 024)
+Level            Share   Run 026, base revision
 ===============  ======  ======================================================
 ``pec_lane``     1.0%    0.88% (sign-off)
 ``pec_history``  1.0%    0.69% (sign-off)
 ``pec_top``      2.0%    1.81% (sign-off, each partition's current at one
-                         node); 0.86% at the partitions' pins and 0.53% at the
+                         node); 0.86% at the partitions' pins and 0.56% at the
                          top's own cells (project's checks)
 Sum              3.0%    1.74% at lane 3's pins, its own drop included
                          (project's check)
@@ -240,7 +240,7 @@ Sum              3.0%    1.74% at lane 3's pins, its own drop included
 
 Sign-off's power at TT with the activity of the testbench's sustained
 workload is 54.5 mW for a lane, 48.6 mW for the history and 273.9 mW
-for the block (run 025; the same figures in runs 021 and 023). The memory macros' part of it comes from their
+for the block (run 026: 54.5, 48.6 and 274.0 mW; the same to 0.1 mW in runs 021, 023 and 025). The memory macros' part of it comes from their
 typical-only Liberty views. The flow's drop estimate of the placed top takes
 the macros at fixed figures instead: 3 mW for each ``fakeregfile_32x46``,
 8 mW for each ``fakeram7_64x256`` and 5 mW for each ``fakeregfile_128x64``.
@@ -408,7 +408,8 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 
 The base revision is signed off at every level. The ECO revision's top is
 not: its one open item of the sign-off pending list is given in the table
-below, from run 025 (flow commit ``1c50168``).
+below, from run 025 (flow commit ``1c50168``); run 026 ran the check
+alone again with the same result.
 
 ==================  =================================================================
 Item                Figure
@@ -418,22 +419,23 @@ ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 2
                     reached by no legal stimulus (verification notes section
                     10.6), and the command did not try them for equivalence on
                     this revision. A ``tool:`` row, the same in runs 021 to
-                    025.
+                    026.
 ==================  =================================================================
 
-The top's clock-pin slew, its last miss in run 022, is 54.01 ps at TT in
-the base and 53.79 ps in the ECO revision against 60 ps (run 025). Run
-023's top kept four clock buffers in series on one leaf of
-``u_stream_in``; whether run 025's top keeps such a chain was not looked
-at.
+The top's clock-pin slew, its last miss in run 022, is 59.02 ps at TT in
+the base revision of run 026 and 53.79 ps in the ECO revision of run 025,
+against 60 ps. On run 026's top the worst pin hangs on a repair buffer 71
+um away, with two far sinks, where its tree's own driver stands 11 um
+from it (run records, run 026 section 5).
 
 Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
-against 2% (run 025; since run 022, whose grid doubles the M8 and M9 meshes
+against 2% (runs 025 and 026; since run 022, whose grid doubles the M8 and M9 meshes
 (section 5.1)).
 
-Setup, hold, data slew and load at the top pass sign-off (run 025), and
-flat timing across the levels meets setup and hold at SS and FF in both
-modes (run 025, both revisions: hold +6.5 ps and +5.4 ps at FF). The partitions' views carry scalar setup and hold values at their
+Setup, hold, data slew and load at the top pass sign-off (base revision
+in run 026, ECO revision in run 025), and flat timing across the levels
+meets setup and hold at SS and FF in both modes (hold +6.1 ps at FF in
+the base revision of run 026, +5.4 ps in the ECO revision of run 025). The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

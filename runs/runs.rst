@@ -145,4 +145,16 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 025   ``pec_top``      ECO 2, sign-off        +43.3     0         +5.4      0         0      4,847 cells  025_partition_hold_share.rst
                        (OPEN: mutants,
                        ``tool:`` row)
+026   ``pec_lane``     sign-off (PASS),       +64.5     0         +6.5      0         0      3,213 cells  026_make_signoff_empty.rst
+                       ``make signoff``
+                       from an empty folder
+026   ``pec_history``  sign-off (PASS),       +70.4     0         +7.4      0         0      4,460 cells  026_make_signoff_empty.rst
+                       ``make signoff``
+026   ``pec_lane``     ECO 1, sign-off        +63.7     0         +6.8      0         0      3,243 cells  026_make_signoff_empty.rst
+                       (PASS)
+026   ``pec_history``  ECO 2 (failed:         \-        \-        \-        \-        \-     \-           026_make_signoff_empty.rst
+                       DRT-1231 three times)
+026   ``pec_top``      sign-off (FAIL:        +70.5     0         +6.1      0         0      4,843 cells  026_make_signoff_empty.rst
+                       record only),
+                       ``make signoff``
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
