@@ -101,9 +101,13 @@ for its third::
 
     ECO 2: DRT-1231 at last_row[8]$_DFFE_PP_, 36175 more nets routed again
 
-That third attempt was still routing when this record was written; its
-outcome is not part of this record. No ECO history, ECO top or sign-off
-of the ECO revision was made on this run's base.
+That third attempt was still routing at 04:17 UTC, 42 minutes in, in its
+router's second iteration with 4,478 violations left at 70% of the die;
+its outcome is not part of this record. Rerouting the whole history at
+three threads is therefore slow, and the remedy may add an hour or more
+to ``eco-history``; freeing a wider neighbourhood of every new cell
+before the first attempt is the next thing to try. No ECO history, ECO
+top or sign-off of the ECO revision was made on this run's base.
 
 3. The top's record
 ===================
@@ -237,7 +241,8 @@ same reasons (doc/verification.rst section 10.6), and the row stays.
 ===========
 
 - The ECO revision was not built in this run (section 2), so ``make
-  signoff`` has still not run to its end from an empty build folder.
+  signoff`` has still not run to its end from an empty build folder. The
+  fixed ECO 2 stage has not been seen to end.
 - The top's setup varies by tens of picoseconds between rebuilds, which
   makes the record fail on a rebuild whose figures are better; no rebuild
   was made to see whether the figures now repeat.

@@ -92,7 +92,9 @@ Not done, and weaknesses:
   frees the neighbours of every pin that the router names, and a second
   stop routes every signal net but the clock tree's again. That change
   is an input of every partition step, and no `make signoff` has run on
-  it (runs/026 section 2 gives how far the stage got alone).
+  it. Run alone on run 026's base history, the changed stage came to its
+  rerouting of every signal net and was still routing 42 minutes into it,
+  when the record was written (runs/026 section 2).
 - The top's setup varies by tens of picoseconds between rebuilds (+16.0,
   +43.7, +42.4 and +70.5 ps in runs 023 to 026), so sign-off's record,
   which allows 2%, fails on a rebuild even when its figures are better.
