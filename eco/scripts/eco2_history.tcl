@@ -578,32 +578,11 @@ utl::report "ECO 2: [dict size $::touched] nets routed again"
 global_route -end_incremental
 
 # The router can stop on a pin of an untouched cell beside a new one, for
-# want of an access point (DRT-1231). The wires of every net on each cell
-# that it names and on the cells beside them are then removed, and it is
-# run again. A second stop routes every signal net but the clock tree's
-# again: with the neighbours alone, the stops of run 026 moved from pin to
-# pin over three attempts.
-proc nets_beside { inst } {
-  set reach [ord::microns_to_dbu 1.0]
-  set near [$inst getBBox]
-  set nets {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set box [$other getBBox]
-    if { [[$other getMaster] isBlock]
-         || [$box xMax] < [$near xMin] - $reach || [$box xMin] > [$near xMax] + $reach
-         || [$box yMax] < [$near yMin] - $reach || [$box yMin] > [$near yMax] + $reach } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
+# want of an access point (DRT-1231). The wires of every signal net but the
+# clock tree's are then removed, keeping the global route's guides, and it
+# is run once more; a second stop ends the stage. Freeing only the nets on
+# and beside the cells that it names moved the stop from pin to pin on run
+# 026's history, while the whole reroute passed pin access.
 set route_start [clock seconds]
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
@@ -619,21 +598,14 @@ for { set attempt 1 } { 1 } { incr attempt } {
     lappend blocked [string map {\\ {}} $name]
   }
   set blocked [lsort -unique $blocked]
-  if { $attempt == 3 || [llength $blocked] == 0 } {
+  if { $attempt == 2 || [llength $blocked] == 0 } {
     error $message
   }
   set nets {}
-  if { $attempt == 2 } {
-    foreach net [[ord::get_db_block] getNets] {
-      if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
-        lappend nets $net
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL" } {
+      lappend nets $net
     }
-  } else {
-    foreach name $blocked {
-      lappend nets {*}[nets_beside [inst_named $name]]
-    }
-    set nets [lsort -unique $nets]
   }
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
