@@ -115,9 +115,9 @@ Ports                                 Clock   Input (ps)  Output (ps)  Left insi
 ``ahb_rdata``
 ====================================  ======  ==========  ===========  ===========
 
-Every one of these ports is registered inside the top, except the three
-AHB-Lite outputs and ``pix_out_valid`` and ``pix_out_data``, which pass one
-level of selection logic after their registers. ``pix_in_valid`` and
+Every one of these ports is registered inside the top, except
+``pix_out_valid`` and ``pix_out_data``, which pass one 2:1 select after the
+two output slots. ``pix_in_valid`` and
 ``pix_out_ready`` reach handshake registers alone and no clock-gate enable,
 because a gate's clock arrives about 190 ps ahead of the mean and its enable
 needs 62 ps of setup (runs/011). The specification's delays apply in both modes, because they

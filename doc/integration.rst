@@ -168,9 +168,8 @@ The chip must keep its drivers and loads within this model, because the
 block was closed against it.
 
 All inputs and outputs are registered inside the block, except
-``ahb_readyout``, ``ahb_resp``, ``ahb_rdata``, ``pix_out_valid`` and
-``pix_out_data``, which pass one level of selection logic after their
-registers.
+``pix_out_valid`` and ``pix_out_data``, which pass one 2:1 select after the
+two output slots.
 
 The SDC of each mode (section 9) loads the sign-off command's ``sdc.tcl``
 for its procedure ``at_mean_arrival``, which names the register nearest the

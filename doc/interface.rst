@@ -7,8 +7,8 @@ Cloquet-PEC dose compensator: interface
 
 The ports of ``pec_top`` are listed in the table below. Every input and output
 of the ``clk`` and ``hclk`` domains is registered inside the block, except
-``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata``, which come from registers
-through one level of selection logic.
+``pix_out_valid`` and ``pix_out_data``, which pass one 2:1 select after the
+two output slots that take turns at the port.
 
 =======================  ===  =====  ======  ===========================================
 Port                     Dir  Width  Clock   Function
@@ -49,8 +49,9 @@ A beat is transferred on ``pix_in`` in every cycle in which ``pix_in_valid``
 and ``pix_in_ready`` are both high, and likewise on ``pix_out``. The source
 may raise or drop ``pix_in_valid`` in any cycle, and the sink may raise or
 drop ``pix_out_ready`` in any cycle. Data must be held while valid is high
-and ready is low. The outcomes of the cases where requests meet are given
-in the table below.
+and ready is low. Once ``pix_out_valid`` is high, it and ``pix_out_data``
+hold until the beat is taken, except in a core reset. The outcomes of the
+cases where requests meet are given in the table below.
 
 =======================================================  ====================================================
 Case                                                     Outcome
@@ -110,7 +111,8 @@ Address  Name         Access  Fields                                           R
 
 Unused bits read as 0 and ignore writes. The weights of taps that are not
 built (tap TAPS and above) read as 0 and ignore writes. A read of START,
-CLEAR or COMMIT returns 0. The table can be written but never read back.
+CLEAR or COMMIT returns 0. The lanes' dose tables can be written but never
+read back. TABLE0 to TABLE7 read back the word last written to them.
 
 3.2 Error responses
 -------------------
@@ -143,9 +145,13 @@ Bits     Field        Meaning
 =======  ===========  =====================================================================
 [0]      busy         a command is pending, or the block recovers from a fabric reset
 [1]      pending      a command has been written and not yet completed
-[2]      core_reset   the core is in reset
+[2]      core_reset   the core is in reset: 1 in a read whose address phase is
+                      sampled from the eighth ``hclk`` edge after ``rst_n`` falls
+                      while ``rst_n`` is low, and 0 in a read sampled from the
+                      eighth ``hclk`` edge after ``rst_n`` rises
 [15:8]   passes       passes completed in the current or last job (Gray crossing);
-                      0 after a core reset, cleared by START
+                      0 after a core reset; reads 0 from the transfer after a
+                      START write until the new job completes a pass
 [19:16]  done_count   commands acknowledged since the fabric reset, modulo 16
 =======  ===========  =====================================================================
 
@@ -165,7 +171,30 @@ shows a job that is still running, and it reads 1 until the job ends. A
 transfer right after a fabric reset with the core idle is therefore judged
 as on an idle slave. A command that a core reset discards clears pending
 without incrementing done_count, which is how software tells it apart from
-a completed one.
+a completed one. A command that completes within the ``clk`` cycles before
+the core reset takes effect may be reported either way, so a COMMIT
+reported as discarded may have written its word.
+
+At the rated clocks, busy reads 0 in every STATUS read whose address phase
+is sampled at the ``hclk`` edge given in the table below or later, unless a
+reset intervenes. For CLEAR and COMMIT the edges count from the edge that
+ends the command's data phase. For START they count from
+the ``clk`` edge that takes the job's last input beat, with ``pix_out_ready``
+high from that beat on: the flush then enters at full rate and the last
+pass's decay meets no other access to the heat memories, so the core's part
+is fixed. The latest edge allows for the 941 ps of each crossing path
+(section 6 of *Cloquet-PEC dose compensator: constraints*) and for a first
+synchronizer stage that resolves late, once in each direction.
+
+=======  ==============================================================  ===========
+Command  Acknowledge leaves the core                                     Latest edge
+=======  ==============================================================  ===========
+CLEAR    at the 136th ``clk`` edge, counting the edge at which the       56th
+         request's first synchronizer stage takes it as the first
+COMMIT   at the 12th ``clk`` edge, counted the same way                  9th
+START    at the 149th ``clk`` edge after the one that takes the last     61st
+         input beat
+=======  ==============================================================  ===========
 
 The outcomes of requests that meet on one resource are given in the table
 below.
@@ -275,6 +304,18 @@ status output. A level is presented on ``hist_level`` exactly 9 cycles after
 its request is presented on ``hist_req``, and the levels of each lane come in
 request order.
 
+The sequencing ports follow the rules below. A cycle is counted from the
+cycle in which the event is presented at the port, which is cycle 0.
+
+* ``seq_clear`` must not be given from ``seq_start`` until the job's last
+  ``seq_pass_done``. The history uses a clear only while no request, dose or
+  decay is in flight, and ``pec_history_channel`` asserts it.
+* ``seq_clear_done`` is high for one cycle, the 130th after ``seq_clear``.
+* ``seq_pass_done`` is high for one cycle, from the 59th to the 99th cycle
+  after the pass's last dose, which is the last of the four lanes' doses
+  marked with ``hist_dose_end``. Section 4.5 of *Cloquet-PEC dose
+  compensator: specification* derives both bounds from the decay schedule.
+
 4.3 Configuration addresses
 ---------------------------
 
@@ -345,14 +386,15 @@ The effect of each reset alone is given in the table below.
 Event                               Outcome
 ==================================  =================================================================
 Core reset alone, in mid-job        lanes, history pipelines, sequencer, input buffer and FIFO are
-                                    emptied; ``pix_in_ready`` and ``pix_out_valid`` are low from
-                                    the fourth ``clk`` edge after ``rst_n`` falls (two
-                                    synchronizer stages and the registered fan-out) until the
-                                    next start; beats taken in the three cycles before are
-                                    discarded with the job; the fabric registers keep their values; a pending
+                                    emptied; ``pix_in_ready`` and ``pix_out_valid`` are low after
+                                    the fourth ``clk`` edge after ``rst_n`` falls (the fifth when
+                                    the first synchronizer stage resolves late) until the next
+                                    start, and beats taken at those edges are discarded with the
+                                    job; the fabric registers keep their values; a pending
                                     command is discarded (pending clears, done_count does not
                                     change); heat is undefined until the next clear; the dose
-                                    tables keep their contents
+                                    tables keep their contents, and a COMMIT that a core reset
+                                    meets writes its word into all selected lanes or into none
 First cycle after the core reset    ``pix_in_ready`` is low until a START; a START written now
                                     gets ERROR until ``core_reset`` reads 0 and completes
                                     normally after that
@@ -361,7 +403,14 @@ Fabric reset alone, in mid-job      registers return to their reset values; the 
                                     goes on; busy reads 1 until the job ends; the job's completion
                                     is not counted in done_count, because the acknowledge half
                                     of the handshake was reset
-During ``hrst_n`` low               ``ahb_readyout`` is high and ``ahb_resp`` low
+During ``hrst_n`` low               from the fourth ``hclk`` edge after ``hrst_n`` falls until the
+                                    slave's own reset ends, ``ahb_readyout`` is high and
+                                    ``ahb_resp`` low
+Command written a few ``hclk``      a START, CLEAR or COMMIT whose data phase ends before the
+cycles before ``hrst_n`` falls      slave takes its reset values runs whole, with the operands
+                                    written before the reset, or not at all, never with reset
+                                    values or a mix of the two; done_count reads 0 after the
+                                    reset
 First cycle after the fabric reset  a transfer whose address phase is sampled while the slave's own
                                     reset is still active is captured; its data phase holds
                                     ``ahb_readyout`` low until that reset ends (three ``hclk``
@@ -394,7 +443,10 @@ Port                   Dir  Width  Edge   Function
 =====================  ===  =====  =====  ============================================
 
 The two ports change together, in one cycle, and hold their values until a
-clear or a core reset returns both to 0. They take the twelve reserved pin
+clear or a core reset returns both to 0. They change in the fourth cycle
+after the saturating dose is presented on ``hist_dose``, and are 0 by the
+second cycle after ``seq_clear`` is presented or ``rst_n`` falls at the
+history's port, counting as in section 4.2. They take the twelve reserved pin
 slots in the middle of the south edge, on M5 like every pin of the history,
 from west to east in the order ``status_saturated``, ``status_tile[0]`` to
 ``status_tile[10]``. Their output budget is 600 ps, as for every other

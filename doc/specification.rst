@@ -355,8 +355,26 @@ per cycle through one shift-and-subtract, and writes the word in a free
 write slot. Once every channel has written the last decay of a pass the
 history pulses ``seq_pass_done``.
 
+The last dose of a pass leaves the two last tile rows of the field, eight
+words, to each channel's decay engine, which is then idle, since each earlier
+row was released at least one tile row of requests (512 cycles) before. The
+limit is raised at the end of the cycle after the dose is presented, and a
+word then takes seven cycles: read, four slices, write, and the next read.
+With free ports the last write ends in the 57th cycle after the dose, and
+``seq_pass_done`` follows two register stages later, in the 59th. Only the
+next pass's row 0 can take the ports meanwhile, which touches no decayed
+word. Its doses read at most two consecutive cycles (a word's last dose after
+a gap, then the next word's first) and its tap reads one more, since a fetch
+issues one read with TAPS = 3 and waits only for the accumulate; its writes
+take at most two consecutive cycles. Each word therefore waits at most five
+cycles, and ``seq_pass_done`` comes by the 99th cycle after the pass's last
+dose, counting the cycle in which that dose is presented as cycle 0. The final pass meets no access after its last dose, since the flush's
+requests precede it.
+
 Clear. A clear writes 0 to all 128 words of every channel in 128 cycles and
-then pulses ``seq_clear_done``.
+then pulses ``seq_clear_done``. Section 4.2 of *Cloquet-PEC dose
+compensator: interface* gives the cycles of both pulses at the history's
+ports and when ``seq_clear`` may be given.
 
 4.6 Heat rule timing
 --------------------
@@ -808,7 +826,12 @@ netlist.
 
 A clear and a saturating add cannot meet at the top ports, because CLEAR is
 refused while a job runs and a job completes only after its last dose has
-been added. The history still orders them, and the clear wins. A saturating
+been added. Nor can they meet at the history's ports, where ``seq_clear``
+must not be given from ``seq_start`` until the job's last ``seq_pass_done``
+(section 4.2 of *Cloquet-PEC dose compensator: interface*), and
+the assertion in ``pec_history_channel`` that no request, dose or decay is
+in flight while a clear runs guards that rule. The order below is internal
+to the history, and the clear wins. A saturating
 add in the cycle in which the history takes a clear command, or in the cycle
 before it, leaves the record at 0. A core reset in any cycle leaves the
 record at 0 and disarmed, because it also empties the accumulate pipeline.
