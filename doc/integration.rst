@@ -390,11 +390,17 @@ File                                        Source
 ``NAME_fast.lib``
 ``NAME_slow.spef``, ``NAME_typical.spef``,  sign-off's extraction at SS, TT and FF
 ``NAME_fast.spef``
-``NAME.func.sdc``, ``NAME.shift.sdc``       the constraints of each mode
+``NAME.func.sdc``, ``NAME.shift.sdc``       the constraints of each mode; in the ECO revision,
+                                            ``pec_history``'s are followed by the status
+                                            outputs' budget (``eco/constraints/
+                                            pec_history_status.sdc``), as sign-off reads them
 ==========================================  ======================================================
 
 The partitions' LEF and Liberty are written with the script that writes the
-views the top is built from, so they match those views. The run stops with
+views the top is built from, and from the same SDC: the functional mode's
+without ``set_driving_cell``, and in the ECO revision the history's with its
+status outputs' budget. They therefore match the views that the top of
+their revision is built from. The run stops with
 a message that names the file when a level has no routed database of the
 revision, or when sign-off's extraction of it is missing or older than the
 database. The ECO revision is read from the flow variant ``eco`` and from
