@@ -31,7 +31,7 @@
 # at the end with the list.
 #
 # The thread counts are those that made the delivered databases (runs 021
-# to 024). Detailed routing does not repeat its result exactly at the same
+# to 024), but for the ECO history's stage, which routes on 8 threads. Detailed routing does not repeat its result exactly at the same
 # count (runs/023), so a rebuild's figures are its own.
 
 set -u
@@ -121,6 +121,8 @@ parasitics() {
 
 TOP_CORES="TOP_CORES=8 TOP_ROUTE_CORES=12"
 ECO_CORES="FLOW_CORES=3 ROUTE_CORES=3"
+# The ECO history's stage may route every signal net again (eco2_history.tcl)
+ECO_HISTORY_CORES="FLOW_CORES=3 ROUTE_CORES=8"
 SIGNOFF_CORES=${SIGNOFF_CORES:-16}
 
 # The top's final repair runs up to three times, each on sign-off's
@@ -150,7 +152,7 @@ lane_fix()        { parasitics lane-parasitics pec_lane 4 $partition_inputs; par
 history_fix()     { parasitics history-parasitics pec_history 4 $partition_inputs; partition_flow history-fix history-fix; }
 top_gds()         { flow top-gds top-gds $TOP_CORES; }
 eco_lane()        { partition_flow eco-lane eco-lane $ECO_CORES; }
-eco_history()     { partition_flow eco-history eco-history $ECO_CORES; }
+eco_history()     { partition_flow eco-history eco-history $ECO_HISTORY_CORES; }
 eco_views()       { flow eco-history-views eco-history-views TOP_CORES=3; }
 eco_top()         { flow eco-top eco-top TOP_CORES=4; }
 signoff_top()     { judge signoff-top signoff-top SIGNOFF_JOBS=8; }
@@ -168,7 +170,11 @@ handoff_eco()     { judge handoff-eco handoff REVISION=eco; }
 # KIND flow: its failure leaves out the steps that read it; judge: the
 # steps that read its reports run whatever its verdict. The ECO top merges
 # both ECO partitions' GDS and reads the ECO history's views; the own
-# checks and the hand-off read each level's sign-off parasitics.
+# checks and the hand-off read each level's sign-off parasitics. The ECO
+# history's stage starts ahead of the top's flow: when the router stops on
+# DRT-1231 it routes the whole partition again, which at 3 threads was still
+# running after 42 minutes on run 026's history. Its sign-off reads only its
+# database.
 declare -A KIND THREADS READS STATE
 ORDER=()
 step() {
@@ -182,10 +188,10 @@ step lane_gds            flow   6  ""
 step history_gds         flow   6  ""
 step lane_fix            flow   6  "lane_gds"
 step history_fix         flow   6  "history_gds"
+step eco_history         flow   8  "history_fix"
 step top_gds             flow   10 "lane_fix history_fix"
 step top_final           flow   10 "top_gds"
 step eco_lane            flow   3  "lane_fix"
-step eco_history         flow   3  "history_fix"
 step eco_views           flow   3  "eco_history"
 step eco_top             flow   4  "top_final eco_lane eco_views"
 step signoff_top         judge  8  "top_final"
@@ -193,7 +199,7 @@ step signoff_top_eco     judge  8  "eco_top"
 step signoff_lane        judge  3  "lane_fix"
 step signoff_history     judge  3  "history_fix"
 step signoff_lane_eco    judge  3  "eco_lane"
-step signoff_history_eco judge  3  "eco_views"
+step signoff_history_eco judge  3  "eco_history"
 step checks_base         judge  3  "signoff_top signoff_lane signoff_history"
 step handoff_base        judge  2  "signoff_top signoff_lane signoff_history"
 step checks_eco          judge  3  "signoff_top_eco signoff_lane_eco signoff_history_eco"
