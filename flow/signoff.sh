@@ -173,8 +173,9 @@ handoff_eco()     { judge handoff-eco handoff REVISION=eco; }
 # checks and the hand-off read each level's sign-off parasitics. The ECO
 # history's stage starts ahead of the top's flow: when the router stops on
 # DRT-1231 it routes the whole partition again, which at 3 threads was still
-# running after 42 minutes on run 026's history. Its sign-off reads only its
-# database.
+# running after 42 minutes on run 026's history. It counts 6 threads, its
+# routing's typical load beside the top's first stages, so that both start.
+# Its sign-off reads only its database.
 declare -A KIND THREADS READS STATE
 ORDER=()
 step() {
@@ -188,7 +189,7 @@ step lane_gds            flow   6  ""
 step history_gds         flow   6  ""
 step lane_fix            flow   6  "lane_gds"
 step history_fix         flow   6  "history_gds"
-step eco_history         flow   8  "history_fix"
+step eco_history         flow   6  "history_fix"
 step top_gds             flow   10 "lane_fix history_fix"
 step top_final           flow   10 "top_gds"
 step eco_lane            flow   3  "lane_fix"
