@@ -157,4 +157,12 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 026   ``pec_top``      sign-off (FAIL:        +70.5     0         +6.1      0         0      4,843 cells  026_make_signoff_empty.rst
                        record only),
                        ``make signoff``
+027   ``pec_lane``     sign-off (PASS),       +64.5     0         +6.5      0         0      3,213 cells  027_make_signoff_slow_machine.rst
+                       ``make signoff``
+                       from an empty folder
+027   ``pec_history``  sign-off (PASS),       +71.1     0         +7.2      0         0      4,460 cells  027_make_signoff_slow_machine.rst
+                       ``make signoff``
+027   ``pec_history``  ECO 2 (DRT-1231        \-        \-        \-        \-        \-     \-           027_make_signoff_slow_machine.rst
+                       once, whole reroute
+                       not ended)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

@@ -88,13 +88,15 @@ Not done, and weaknesses:
   Run 026 ran it from an empty folder at commit fc10894: the base branch
   ended in 3 hours 58 minutes, but the ECO history's stage stopped three
   times on DRT-1231 (a pin without access point) and the ECO revision's
-  later steps were left out. Commit b47a48b changes that stage: each stop
-  frees the neighbours of every pin that the router names, and a second
-  stop routes every signal net but the clock tree's again. That change
-  is an input of every partition step, and no `make signoff` has run on
-  it. Run alone on run 026's base history, the changed stage came to its
-  rerouting of every signal net and was still routing 42 minutes into it,
-  when the record was written (runs/026 section 2).
+  later steps were left out. Since commit a6669e9 the stage routes every
+  signal net but the clock tree's again at the first such stop, and since
+  f535eaa `make signoff` gives it 8 routing threads ahead of the top's
+  flow. Run 027 ran `make signoff` from an empty folder on a machine about
+  half as fast: both partitions were rebuilt and passed sign-off again
+  (within 0.7 ps of run 026), the ECO history's first attempt stopped on
+  DRT-1231 and its whole reroute passed pin access but had not ended, and
+  the top's flow was in its repair, when the record was written
+  (runs/027). No ECO level of that run was signed off or handed off.
 - The top's setup varies by tens of picoseconds between rebuilds (+16.0,
   +43.7, +42.4 and +70.5 ps in runs 023 to 026), so sign-off's record,
   which allows 2%, fails on a rebuild even when its figures are better.
@@ -156,7 +158,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
@@ -168,7 +170,9 @@ the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
 clean clone of commit 6f90416 took 771 s for all of it (7 passed) on the
-15-core build machine with nothing else running (after run 025).
+15-core build machine with nothing else running (after run 025); a clean
+clone of commit 9f91164 took 23 minutes (7 passed) on run 027's slower
+machine, beside that run's flow.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
