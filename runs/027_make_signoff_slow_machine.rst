@@ -119,7 +119,8 @@ in ``pec_history.func.sdc``::
 and the same two ``set_output_delay`` lines end ``pec_history.shift.sdc``,
 whose ``$core_clock`` and ``$output_budget`` (600 ps) the shift file sets
 too. The views' SDC carries them with no ``set_driving_cell``. The
-base revision's files are the constraints' own, byte for byte (``cmp``).
+base revision's files are copies of the constraints' own (``cmp`` on the
+functional mode's).
 
 The ECO history's Liberty and LEF views, the ECO top's views that read
 them and the manifest were not made: they need the ECO databases and
