@@ -73,9 +73,9 @@ three attempts did each time on another pin. The stage then removed the
 wires of every signal net but the clock tree's and routed again with the
 global route's guides: this attempt passed pin access, which is where
 DRT-1231 is raised. Its first router iteration (the log's 0th) took about
-40 minutes and left 6,227 violations; the next was at 60% with 3,265
-after 42 minutes, at 19:51 UTC. The load average stayed near 5 with 8
-threads given. The outcome of the stage is not part of this record, and
+40 minutes and left 6,227 violations, the next 78 minutes and left 505,
+and the third was at 30% with 435 after 10 minutes, at 20:23 UTC. The
+load average stayed near 5 with 8 threads given. The outcome of the stage is not part of this record, and
 without it the ECO history, its sign-off and its hand-off views were not
 made.
 
