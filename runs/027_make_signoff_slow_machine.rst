@@ -74,8 +74,8 @@ wires of every signal net but the clock tree's and routed again with the
 global route's guides: this attempt passed pin access, which is where
 DRT-1231 is raised. Its first router iteration (the log's 0th) took about
 40 minutes and left 6,227 violations, the next 78 minutes and left 505,
-and the third was at 30% with 435 after 10 minutes, at 20:23 UTC. The
-load average stayed near 5 with 8 threads given. The outcome of the stage is not part of this record, and
+the third about 25 minutes and left 366, and the fourth was starting at
+20:49 UTC. The load average stayed near 5 with 8 threads given. The outcome of the stage is not part of this record, and
 without it the ECO history, its sign-off and its hand-off views were not
 made.
 
