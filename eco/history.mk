@@ -24,7 +24,9 @@ eco-history-synth: eco-sources
 	$(call orfs,pec_history) $(ECO_HISTORY_VARIANT) VERILOG_FILES='$(ECO_HISTORY_RTL)' \
 	  do-yosys-canonicalize do-yosys
 
+# The stage's routing may take every signal net again, so it runs on
+# ROUTE_CORES threads
 eco-history: eco-history-synth $(ECO_HISTORY_BASE)/6_final.odb
-	$(call orfs_backend,pec_history) $(ECO_HISTORY_VARIANT) ECO_BASE_VARIANT=base \
+	$(call orfs_backend,pec_history,$(ROUTE_CORES)) $(ECO_HISTORY_VARIANT) ECO_BASE_VARIANT=base \
 	  run RUN_SCRIPT=$(abspath eco/scripts/eco2_history.tcl) RUN_LOG_NAME_STEM=6_eco2_history
 	$(call orfs_backend,pec_history) $(ECO_HISTORY_VARIANT) do-6_report do-gds
