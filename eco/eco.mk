@@ -9,16 +9,22 @@ ECO_TB_PATCHES  := $(sort $(wildcard eco/tb/*.patch))
 .PHONY: eco-sources
 
 # The copy is made afresh every time, because a patch applied twice fails.
-# The design files in the copy name the copy's sources, so sign-off of the
-# ECO revision reads them from the project's root.
+# It is made beside the folder and takes its place only where its content
+# differs, under a lock, so that the ECO stages that make signoff runs side
+# by side never read a folder that another one is removing. The design
+# files in the copy name the copy's sources, so sign-off of the ECO
+# revision reads them from the project's root.
 eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -R rtl tb design.json designs $(ECO_SOURCES)/
-	set -e; for file in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do \
+	set -e; new=$(ECO_SOURCES).new.$$$$; \
+	rm -rf $$new; mkdir -p $$new; \
+	cp -R rtl tb design.json designs $$new/; \
+	for file in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do \
 	  echo "patch $$file"; \
-	  patch -d $(ECO_SOURCES) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$file; \
-	done
+	  patch -d $$new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$file; \
+	done; \
+	flock $(ECO_SOURCES).lock sh -c \
+	  'if diff -r "$$1" "$$2" > /dev/null 2>&1; then rm -rf "$$1"; else rm -rf "$$2"; mv "$$1" "$$2"; fi' \
+	  sh $$new $(ECO_SOURCES)
 
 # =============================================================================
 # Lane, ECO 1
