@@ -18,7 +18,8 @@ The machine was slower than run 026's (``Intel Xeon Processor @ 2.00GHz``,
 against 39. At that pace the run could not reach the top's sign-off within
 the time available, so at 17:52 UTC, when the history's repair had ended,
 the driver was stopped and started again on commit ``9f91164``, whose
-driver gives the ECO history's stage 8 routing threads and starts it
+driver gives the ECO history's stage 8 routing threads (which did not
+reach its OpenROAD run: see below) and starts it
 ahead of the top's flow (commits ``263ebf0`` and ``f535eaa``). The steps
 that had ended kept their notes and were not run again; ``eco-lane`` (45
 minutes in) and the first minute of ``eco-history`` and ``top-gds`` were
@@ -67,15 +68,19 @@ The stage's log (``build/eco/pec_history/logs/6_eco2_history.log``)::
     [INFO DRT-0199]   Number of violations = 6227.
     [INFO DRT-0195] Start 1st optimization iteration.
 
-The first attempt, at 8 threads, stopped within minutes on a pin of an
+The first attempt stopped within minutes on a pin of an
 untouched flop that none of run 026's stops had named, as that run's
 three attempts did each time on another pin. The stage then removed the
 wires of every signal net but the clock tree's and routed again with the
-global route's guides: this attempt passed pin access, which is where
-DRT-1231 is raised. Its first router iteration (the log's 0th) took about
+global route's guides: this attempt passed the start of the router's
+first iteration, where the first one had stopped. Its first router iteration (the log's 0th) took about
 40 minutes and left 6,227 violations, the next 78 minutes and left 505,
 the third about 25 minutes and left 366, and the fourth was starting at
-20:49 UTC. The load average stayed near 5 with 8 threads given. The outcome of the stage is not part of this record, and
+20:49 UTC. The load average stayed near 5 with 8 threads given: the
+stage's rule passed no thread count to the flow, so OpenROAD ran on
+``FLOW_CORES`` (3), as its log's ``-threads 3`` and the first
+iteration's 2:06 hours of CPU in 43 minutes show (mended in commit
+``7e72048``, run 028). The outcome of the stage is not part of this record, and
 without it the ECO history, its sign-off and its hand-off views were not
 made.
 
