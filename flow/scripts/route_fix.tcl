@@ -111,7 +111,9 @@ remove_fillers
 # the worst corner loaded) are split: the half of the sinks farthest from
 # the driver move to a new buffer of the driver's size at their centre.
 # A net with fewer than four sinks gets the buffer beside all of them,
-# unless they lie farther apart than from the driver.
+# unless they lie farther apart than from the driver. A farthest sink that
+# is a buffer on its own takes the next sinks with it, up to the first
+# register pin.
 # Larger drivers did not cure such nets in run 015, whose slew the wire
 # sets (140.2 ps behind a BUFx24).
 proc split_slow_clock_nets { bound round } {
@@ -178,10 +180,26 @@ proc split_slow_clock_nets { bound round } {
       }
     }
     # One buffer on its own moved to a new buffer would stand beside it and
-    # add only a stage in series, with the same wire to it
+    # add only a stage in series, with the same wire to it. The sinks next
+    # in distance join it, up to the first register pin, so that the wire
+    # past that pin to the buffer leaves the driver's net: in run 028 a
+    # leaf of three sinks kept 180.4 ps at TT on u_stream_in/lane_data[137],
+    # 88 um from its driver on the way to a split buffer 163 um away, round
+    # after round, because the buffer alone was the farthest sink.
     if { [llength $far] == 1 && ![dict exists $register_pins [lindex [lindex $far 0] 1]] } {
-      utl::report "  $name: the farthest sink is a buffer, left as it is"
-      continue
+      set far {}
+      set register 0
+      foreach entry $ranked {
+        lappend far $entry
+        if { [dict exists $register_pins [lindex $entry 1]] } {
+          set register 1
+          break
+        }
+      }
+      if { !$register || [llength $far] == [llength $ranked] } {
+        utl::report "  $name: the farthest sink is a buffer with no register pin between, left as it is"
+        continue
+      }
     }
     # A buffer at the centre of every sink beside a driver that already
     # stands there adds only delay in series: run 022's top stacked four
