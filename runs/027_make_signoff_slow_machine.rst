@@ -1,6 +1,6 @@
-===================================================================
+====================================================================
 Run 027: make signoff from an empty build folder on a slower machine
-===================================================================
+====================================================================
 
 Run 027 ran ``make signoff`` on a clean clone with an empty build folder,
 from 15:32 UTC, with an environment of only ``PATH``, ``FLOW_HOME``,

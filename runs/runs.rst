@@ -165,4 +165,18 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 027   ``pec_history``  ECO 2 (DRT-1231        \-        \-        \-        \-        \-     \-           027_make_signoff_slow_machine.rst
                        once, whole reroute
                        not ended)
+028   ``pec_lane``     ECO 1, sign-off        +63.7     0         +6.8      0         0      3,243 cells  028_eco_handoff.rst
+                       (PASS)
+028   ``pec_history``  ECO 2 (DRT-1231,       +70.2     0         +7.5      0         0      4,485 cells  028_eco_handoff.rst
+                       whole reroute on 8
+                       threads), sign-off
+                       (PASS)
+028   ``pec_top``      sign-off (FAIL:        +5.4      0         +6.7      0         \-     \-           028_eco_handoff.rst
+                       clocks, one pin at
+                       180.41 ps; drc not
+                       ended)
+028   ``pec_top``      ECO 2, sign-off        +3.8      0         +6.0      0         \-     4,844 cells  028_eco_handoff.rst
+                       without drc and
+                       mutants (FAIL:
+                       clocks, record)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
