@@ -24,14 +24,17 @@ signed off only by a SIGNOFF PASS of the ``signoff`` command.
 ===============  ========  =============================================  ========
 Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
-``pec_lane``     base      SIGNOFF PASS                                   021
-``pec_history``  base      SIGNOFF PASS                                   021
-``pec_top``      base      SIGNOFF PASS                                   023
-``pec_lane``     ECO       SIGNOFF PASS                                   021
-``pec_history``  ECO       SIGNOFF PASS                                   021
-``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    023
+``pec_lane``     base      SIGNOFF PASS                                   026
+``pec_history``  base      SIGNOFF PASS                                   026
+``pec_top``      base      SIGNOFF PASS                                   026
+``pec_lane``     ECO       SIGNOFF PASS                                   026, 028
+``pec_history``  ECO       SIGNOFF PASS                                   025, 028
+``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    025
                            (section 10)
 ===============  ========  =============================================  ========
+
+The tops that run 028 built again from the same sources fail the clocks
+check on one register pin in both revisions (section 10).
 
 2. Instantiation
 ================
@@ -424,8 +427,16 @@ ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 2
                     reached by no legal stimulus (verification notes section
                     10.6), and the command did not try them for equivalence on
                     this revision. A ``tool:`` row, the same in runs 021 to
-                    026.
+                    028.
 ==================  =================================================================
+
+The top's rebuild of run 028 misses the clock-pin slew bound on one
+register pin, ``u_stream_in/lane_data[137]``: 180.41 ps at TT in the base
+revision and 170.57 ps in the ECO revision, against 60 ps. The pin hangs
+on a leaf whose wire runs past it to a buffer 163 um from the driver,
+which the repair left because that buffer alone was the farthest sink.
+The repair's rule now moves such a buffer with the sinks next to it; no
+top has yet been built and signed off with it.
 
 The top's clock-pin slew, its last miss in run 022, is 59.02 ps at TT in
 the base revision of run 026 and 53.79 ps in the ECO revision of run 025,

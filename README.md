@@ -26,17 +26,22 @@ of commit 1c50168, from an empty build folder on a clean clone
 lane and the base top, and signed off and checked the base revision; the
 ECO history's stage stopped on DRT-1231 and the ECO revision's later
 steps were left out. The base revision's figures and the ECO lane's are
-therefore run 026's. The ECO history's and the ECO top's are run 025's,
+therefore run 026's, the ECO history's sign-off run 028's, and the
+ECO top's and the ECO history's other figures run 025's,
 which ran `make signoff` of commit 1c50168 on run 024's partition flow
 steps and rebuilt the top of both revisions
-(runs/025_partition_hold_share.rst).
+(runs/025_partition_hold_share.rst). Run 028 went on from run 027's
+build folder on a slower machine and rebuilt the ECO revision
+(runs/028_eco_handoff.rst): its ECO lane and ECO history passed sign-off,
+its two tops did not (one clock pin each, below), and its ECO revision
+was handed off.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.5 ps | PASS, setup +63.7 ps, hold +6.8 ps | runs/026 (commit fc10894) |
-| Sign-off, history | SIGNOFF PASS | PASS, setup +70.4 ps, hold +7.4 ps (runs/026, commit fc10894) | PASS, setup +70.6 ps, hold +7.4 ps (runs/025 on run 024's database, commit 1c50168) | runs/026, runs/025 |
-| Sign-off, top | SIGNOFF PASS | PASS, record included once renewed from this top: setup +70.5 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 59.02 ps at TT, ir 1.81%, drc and lvs pass (runs/026, commit fc10894) | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +43.3 ps at SS, hold +5.4 ps at FF, clock-pin slew 53.79 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass; 196 added, 0 moved (runs/025, commit 1c50168) | runs/026, runs/025 |
-| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved (runs/026); history 167 added, 0 moved (runs/024); top 196 added, 61 removed, 0 moved (runs/025) | runs/024, runs/025, runs/026 |
+| Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.5 ps | PASS, setup +63.7 ps, hold +6.8 ps (runs/026; the same in runs/028) | runs/026 (commit fc10894), runs/028 |
+| Sign-off, history | SIGNOFF PASS | PASS, setup +70.4 ps, hold +7.4 ps (runs/026, commit fc10894) | PASS, setup +70.2 ps, hold +7.5 ps (runs/028, commit 268c83b) | runs/026, runs/028 |
+| Sign-off, top | SIGNOFF PASS | PASS, record included once renewed from this top: setup +70.5 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 59.02 ps at TT, ir 1.81%, drc and lvs pass (runs/026, commit fc10894). Run 028's rebuild fails clocks: 180.41 ps at TT on one pin (runs/028 section 4) | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +43.3 ps at SS, hold +5.4 ps at FF, clock-pin slew 53.79 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass; 196 added, 0 moved (runs/025, commit 1c50168). Run 028's rebuild, without drc and mutants: FAIL on clocks (170.57 ps at TT on the same pin) and record (setup +3.8 ps) | runs/026, runs/025, runs/028 |
+| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved (runs/026); history 167 added, 0 moved (runs/024, runs/028); top 196 added, 61 removed, 0 moved (runs/025) | runs/024, runs/025, runs/026 |
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/026 (base), runs/025 (ECO) |
 | Flat timing | setup and hold met at SS and FF | met: setup +70.5 ps SS, +245.6 ps FF; hold +8.2 ps SS, +6.1 ps FF, both modes (runs/026) | met: setup +21.2 ps SS, +218.7 ps FF; hold +11.3 ps SS, +5.4 ps FF, both modes (runs/025) | `check-flat-timing`, runs/026, runs/025 |
 | Port-register skew | 5% of the period (47.05 ps) | 21.85 ps at SS, 16.23 ps at TT, 15.42 ps at FF (runs/026) | 19.27 ps at SS, 24.20 ps at TT, 26.52 ps at FF (runs/025) | sign-off's clocks check, runs/026, runs/025 |
@@ -75,8 +80,16 @@ Not signed off:
   passes). The seven survivors are reached by no legal stimulus
   (doc/verification.rst section 10.6), and the command did not try them
   for equivalence on this revision because the design is too large; the
-  item stands in `signoff/pending` as a `tool:` row after six runs (runs
-  021 to 026) with the same draw and survivors.
+  item stands in `signoff/pending` as a `tool:` row after eight runs (runs
+  021 to 028) with the same draw and survivors.
+
+The ECO revision's hand-off was made again in run 028 (`make handoff
+REVISION=eco`, 39 files and the manifest) from that run's ECO databases:
+the ECO lane and ECO history, which passed sign-off, and the ECO top,
+which did not. Its `pec_history` SDC of each mode ends with the status
+outputs' budget, and its history views are the files that the ECO top was
+built from (runs/028 section 5). The hand-off of the release's own ECO
+databases (run 025's) is not on the build machine any more.
 
 Every own check of the base revision passed in run 026 (`make signoff`'s
 `checks-base` step), and every own check of the ECO revision in run 025
@@ -84,6 +97,13 @@ Every own check of the base revision passed in run 026 (`make signoff`'s
 
 Not done, and weaknesses:
 
+- Both tops that run 028 rebuilt fail sign-off's clocks check on one pin,
+  `u_stream_in/lane_data[137]` (180.41 ps at TT on the base top, 170.57
+  ps on the ECO top, against 60 ps). The repair's clock-net split left
+  that leaf because its farthest sink alone was a buffer (runs/028
+  section 4). Commit 53e0f23 changes the rule; on a copy of run 028's
+  base top the pin then read 28.7 ps on the repair's own extraction, but
+  no top has been rebuilt and signed off with it.
 - One `make signoff` from an empty build folder has not run to its end.
   Run 026 ran it from an empty folder at commit fc10894: the base branch
   ended in 3 hours 58 minutes, but the ECO history's stage stopped three
@@ -94,17 +114,19 @@ Not done, and weaknesses:
   flow. Run 027 ran `make signoff` from an empty folder on a machine about
   half as fast: both partitions were rebuilt and passed sign-off again
   (within 0.7 ps of run 026), the ECO history's first attempt stopped on
-  DRT-1231 and its whole reroute passed pin access but had not ended, and
+  DRT-1231 and its whole reroute had not ended, and
   the top's flow was in its repair, when the record was written
-  (runs/027). No ECO level of that run was signed off or handed off.
+  (runs/027). Run 028 ran the remaining steps by hand in that build
+  folder with `make signoff`'s targets and thread counts: the whole
+  reroute then ended clean in 84 minutes on 8 threads (commit 7e72048
+  passes the stage the routing threads that `make signoff` names; before, it ran on 3).
 - The top's setup varies by tens of picoseconds between rebuilds (+16.0,
-  +43.7, +42.4 and +70.5 ps in runs 023 to 026), so sign-off's record,
-  which allows 2%, fails on a rebuild even when its figures are better.
-- The worst clock-pin slew is 59.02 ps at TT (bound 60 ps) on
-  `u_stream_in/lane_data[132]`. The cause is read from the database
-  (runs/026 section 5): the repair's clock-net split moved a sink beside
-  its driver to a buffer 71 um away with two far sinks, and then left the
-  net because its farthest sink was a buffer. The rule was not changed.
+  +43.7, +42.4 and +70.5 ps in runs 023 to 026, +5.4 ps in run 028;
+  +3.8 ps on run 028's ECO top against +42.5 ps recorded), so sign-off's record,
+  which allows 2%, fails on a rebuild whichever way its figures move.
+- On the release's base top the worst clock-pin slew is 59.02 ps at TT
+  (bound 60 ps) on `u_stream_in/lane_data[132]`, from the same split rule
+  (runs/026 section 5).
 - The top's own Liberty view in the hand-off leaves out the top's derates
   as the partitions' views do, and its share is not measured
   (doc/integration.rst section 8.1). The views' setup values lack the
@@ -158,7 +180,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027); run 028 ran its remaining steps by hand (runs/028: `eco-history` 93 minutes, `eco-top` 76, the ECO top's sign-off without drc 33 on 6 jobs, while the base top's drc on 3 jobs had not ended after 2 hours 45 minutes). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
