@@ -194,7 +194,8 @@ and the floorplan check on an illegal macro or an unconnected supply. A
 clean clone of commit 6f90416 took 771 s for all of it (7 passed) on the
 15-core build machine with nothing else running (after run 025); a clean
 clone of commit 9f91164 took 23 minutes (7 passed) on run 027's slower
-machine, beside that run's flow.
+machine, beside that run's flow, and one of commit 53e0f23 16 minutes (7
+passed) on the same machine beside run 028's sign-off runs.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
