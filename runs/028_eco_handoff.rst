@@ -25,7 +25,9 @@ from run 027's in two build files:
   second when they were started together, each on files that the other
   had just copied.
 
-Neither change alters what the stages compute.
+Neither changes what a stage is asked to do, but the detailed router's
+result depends on its thread count (run 023), so the ECO history's
+figures are this run's own.
 
 1. Steps
 ========
@@ -111,8 +113,8 @@ it no sign-off; of its checks, 27 passed, frozen and equiv among them
 (196 cells added, 61 removed, 0 moved), and clocks and record failed. The
 record check failed on setup (+3.8 ps against +42.5 ps recorded in run
 025, 2% allowed), the variation between rebuilds that the README names;
-the base top's run will fail it too (+5.4 against +70.5 ps). No record
-was renewed.
+the base top's setup, +5.4 ps against +70.5 ps recorded, lies outside the
+same bound. No record was renewed.
 
 Layout pictures of this run's final databases:
 ``runs/pictures/pec_top_028.png`` (``QT_QPA_PLATFORM=offscreen make
