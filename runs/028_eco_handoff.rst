@@ -46,8 +46,8 @@ top repair, last part              21:14   13       ``do-6_report do-gds`` and t
                                                     2)
 ``make eco-lane``                  21:15   87       ``FLOW_CORES=3 ROUTE_CORES=3``: 224 cells added,
                                                     16 removed, 0 moved
-``make signoff-top``               21:43   \-       3 jobs: clocks failed (section 4); drc still
-                                                    running when this record was written
+``make signoff-top``               21:43   268      3 jobs: SIGNOFF FAIL, clocks (section 4) and
+                                                    record; drc passed after 268 minutes
 ``make eco-history-views``         22:48   3        the ECO history's views for the ECO top
 ``make signoff-lane-eco``          22:43   40       SIGNOFF PASS, 30 passed
 ``make signoff-history-eco``       22:51   47       SIGNOFF PASS, 30 passed
@@ -60,8 +60,9 @@ ECO top's sign-off                 00:24   33       ``--only`` every check but d
 =================================  ======  =======  ==================================================
 
 (times in UTC on 24 and 25 December; the logs are in the clone's
-``build/`` folders and were read for this record. ``make checks`` of
-either revision and the base hand-off were not run.)
+``build/`` folders and were read for this record. ``make checks
+REVISION=eco`` is in section 7; the base revision's own checks and
+hand-off were not run.)
 
 2. ECO 2 on the history
 =======================
@@ -98,23 +99,21 @@ Level                Verdict  Setup SS    Hold FF    Drop      Clock-pin slew at
 ===================  =======  ==========  =========  ========  ==========================
 ``pec_lane`` ECO     PASS     +63.7 ps    +6.8 ps    0.88%     30.76 ps
 ``pec_history`` ECO  PASS     +70.2 ps    +7.5 ps    0.70%     21.08 ps
-``pec_top`` base     FAIL     +5.4 ps     +6.7 ps    \-        180.41 ps
+``pec_top`` base     FAIL     +5.4 ps     +6.7 ps    1.81%     180.41 ps
 ``pec_top`` ECO      FAIL     +3.8 ps     +6.0 ps    1.82%     170.57 ps
 ===================  =======  ==========  =========  ========  ==========================
 
-The base top's run had not ended when this record was written, so it has
-no report yet: its verdict is that of the checks that had ended, 25 of
-them passed (slack, ir, lvs, equiv and mutants among them) and clocks
-failed, and its slack is the least slack of the command's timing tables
-(``timing/MODE/CORNER/sta.tsv``) in either mode. The ECO top's sign-off
+The base top's sign-off passed 28 checks, drc (on 274 of the die's
+1,368 windows, 16,079 s on 3 jobs), lvs, equiv and mutants among them,
+and failed clocks and record. The ECO top's sign-off
 ran every check but drc and mutants (``signoff run
 signoff/pec_top_eco.toml --only ...``, 6 jobs, 33 minutes), which makes
 it no sign-off; of its checks, 27 passed, frozen and equiv among them
 (196 cells added, 61 removed, 0 moved), and clocks and record failed. The
 record check failed on setup (+3.8 ps against +42.5 ps recorded in run
 025, 2% allowed), the variation between rebuilds that the README names;
-the base top's setup, +5.4 ps against +70.5 ps recorded, lies outside the
-same bound. No record was renewed.
+the base top's failed the same way (+5.4 ps against +70.5 ps recorded).
+No record was renewed.
 
 Layout pictures of this run's final databases:
 ``runs/pictures/pec_top_028.png`` (``QT_QPA_PLATFORM=offscreen make
@@ -237,7 +236,25 @@ flow)::
 The survivors are the same (15, 18, 24, 25, 27, 28, 29 over all modules,
 92 and 99 in control logic), and the ``tool:`` row stays.
 
-7. Not done
+7. Own checks of the ECO revision
+=================================
+
+``make checks REVISION=eco`` ran from 01:38 to 02:10 on this run's ECO
+databases and sign-off folders and ended with status 0: every own check
+passed (scan shift of each level, four-state outputs, heating loop 13
+cycles, throughput 34.006 Gpixel/s, outlines, SLVT share, channels, M6,
+drop at the partitions' pins and the top's cells, summed drop, flat
+timing and port skew). Flat timing across the levels, from
+``build/checks/flat_timing/CORNER_MODE.log`` of the checks' copy::
+
+    slow func    setup   3.8 ps   hold  9.8 ps
+    slow shift   setup 355.5 ps   hold  9.8 ps
+    fast func    setup 209.4 ps   hold  3.8 ps
+    fast shift   setup 628.7 ps   hold  3.8 ps
+
+Flat hold at FF is 3.8 ps, 1.6 ps below run 025's ECO top.
+
+8. Not done
 ===========
 
 - ``make signoff`` has still not run to its end from an empty build
@@ -246,7 +263,6 @@ The survivors are the same (15, 18, 24, 25, 27, 28, 29 over all modules,
   (section 4). The rule is mended but not yet run in a full flow.
 - The ECO top's sign-off ran without drc and mutants (``--only`` with
   every other check), so it is no sign-off; mutants ran alone (section
-  6). The base top's drc had run on 126 of its 274 windows when this
-  record was written.
-- The own checks of either revision (``make checks``), flat timing
-  among them, and the base revision's hand-off were not run.
+  6).
+- The own checks of the base revision and the base revision's hand-off
+  were not run.

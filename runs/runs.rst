@@ -171,10 +171,10 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        whole reroute on 8
                        threads), sign-off
                        (PASS)
-028   ``pec_top``      sign-off (FAIL:        +5.4      0         +6.7      0         \-     \-           028_eco_handoff.rst
+028   ``pec_top``      sign-off (FAIL:        +5.4      0         +6.7      0         0      4,831 cells  028_eco_handoff.rst
                        clocks, one pin at
-                       180.41 ps; drc not
-                       ended)
+                       180.41 ps, and
+                       record)
 028   ``pec_top``      ECO 2, sign-off        +3.8      0         +6.0      0         \-     4,844 cells  028_eco_handoff.rst
                        without drc and
                        mutants (FAIL:

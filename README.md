@@ -40,10 +40,10 @@ was handed off.
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.5 ps | PASS, setup +63.7 ps, hold +6.8 ps (runs/026; the same in runs/028) | runs/026 (commit fc10894), runs/028 |
 | Sign-off, history | SIGNOFF PASS | PASS, setup +70.4 ps, hold +7.4 ps (runs/026, commit fc10894) | PASS, setup +70.2 ps, hold +7.5 ps (runs/028, commit 268c83b) | runs/026, runs/028 |
-| Sign-off, top | SIGNOFF PASS | PASS, record included once renewed from this top: setup +70.5 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 59.02 ps at TT, ir 1.81%, drc and lvs pass (runs/026, commit fc10894). Run 028's rebuild fails clocks: 180.41 ps at TT on one pin (runs/028 section 4) | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +43.3 ps at SS, hold +5.4 ps at FF, clock-pin slew 53.79 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass; 196 added, 0 moved (runs/025, commit 1c50168). Run 028's rebuild, without drc and mutants: FAIL on clocks (170.57 ps at TT on the same pin) and record (setup +3.8 ps) | runs/026, runs/025, runs/028 |
+| Sign-off, top | SIGNOFF PASS | PASS, record included once renewed from this top: setup +70.5 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 59.02 ps at TT, ir 1.81%, drc and lvs pass (runs/026, commit fc10894). Run 028's rebuild: FAIL on clocks, 180.41 ps at TT on one pin (runs/028 section 4), and record (setup +5.4 ps); drc and lvs pass | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +43.3 ps at SS, hold +5.4 ps at FF, clock-pin slew 53.79 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass; 196 added, 0 moved (runs/025, commit 1c50168). Run 028's rebuild, without drc and mutants: FAIL on clocks (170.57 ps at TT on the same pin) and record (setup +3.8 ps) | runs/026, runs/025, runs/028 |
 | ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved (runs/026); history 167 added, 0 moved (runs/024, runs/028); top 196 added, 61 removed, 0 moved (runs/025) | runs/024, runs/025, runs/026 |
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/026 (base), runs/025 (ECO) |
-| Flat timing | setup and hold met at SS and FF | met: setup +70.5 ps SS, +245.6 ps FF; hold +8.2 ps SS, +6.1 ps FF, both modes (runs/026) | met: setup +21.2 ps SS, +218.7 ps FF; hold +11.3 ps SS, +5.4 ps FF, both modes (runs/025) | `check-flat-timing`, runs/026, runs/025 |
+| Flat timing | setup and hold met at SS and FF | met: setup +70.5 ps SS, +245.6 ps FF; hold +8.2 ps SS, +6.1 ps FF, both modes (runs/026) | met: setup +21.2 ps SS, +218.7 ps FF; hold +11.3 ps SS, +5.4 ps FF, both modes (runs/025); run 028's ECO levels: setup +3.8 ps SS, +209.4 ps FF; hold +9.8 ps SS, +3.8 ps FF | `check-flat-timing`, runs/026, runs/025, runs/028 |
 | Port-register skew | 5% of the period (47.05 ps) | 21.85 ps at SS, 16.23 ps at TT, 15.42 ps at FF (runs/026) | 19.27 ps at SS, 24.20 ps at TT, 26.52 ps at FF (runs/025) | sign-off's clocks check, runs/026, runs/025 |
 | Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um, 37.0% of the core | 132.624 x 82.890 um, 37.3% | `check-utilization`, runs/026, runs/025 |
 | History outline | square at 52% | 99.900 x 99.900 um, 51.6% | 99.900 x 99.900 um, 51.8% | `check-utilization`, runs/026, runs/025 |
@@ -93,13 +93,15 @@ databases (run 025's) is not on the build machine any more.
 
 Every own check of the base revision passed in run 026 (`make signoff`'s
 `checks-base` step), and every own check of the ECO revision in run 025
-(`checks-eco`).
+(`checks-eco`) and again on run 028's ECO databases (`make checks
+REVISION=eco`).
 
 Not done, and weaknesses:
 
 - Both tops that run 028 rebuilt fail sign-off's clocks check on one pin,
   `u_stream_in/lane_data[137]` (180.41 ps at TT on the base top, 170.57
-  ps on the ECO top, against 60 ps). The repair's clock-net split left
+  ps on the ECO top, against 60 ps), and both fail the record check on
+  setup (below). The repair's clock-net split left
   that leaf because its farthest sink alone was a buffer (runs/028
   section 4). Commit 53e0f23 changes the rule; on a copy of run 028's
   base top the pin then read 28.7 ps on the repair's own extraction, but
