@@ -403,9 +403,8 @@ Fabric reset alone, in mid-job      registers return to their reset values; the 
                                     goes on; busy reads 1 until the job ends; the job's completion
                                     is not counted in done_count, because the acknowledge half
                                     of the handshake was reset
-During ``hrst_n`` low               from the fourth ``hclk`` edge after ``hrst_n`` falls until the
-                                    slave's own reset ends, ``ahb_readyout`` is high and
-                                    ``ahb_resp`` low
+During ``hrst_n`` low               from the fourth ``hclk`` edge after ``hrst_n`` falls until
+                                    ``hrst_n`` rises, ``ahb_readyout`` is high and ``ahb_resp`` low
 Command written a few ``hclk``      a START, CLEAR or COMMIT whose data phase ends before the
 cycles before ``hrst_n`` falls      slave takes its reset values runs whole, with the operands
                                     written before the reset, or not at all, never with reset
