@@ -24,17 +24,18 @@ signed off only by a SIGNOFF PASS of the ``signoff`` command.
 ===============  ========  =============================================  ========
 Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
-``pec_lane``     base      SIGNOFF PASS                                   026
-``pec_history``  base      SIGNOFF PASS                                   026
-``pec_top``      base      SIGNOFF PASS                                   026
+``pec_lane``     base      SIGNOFF PASS                                   026, 027
+``pec_history``  base      SIGNOFF PASS                                   026, 027
+``pec_top``      base      SIGNOFF PASS                                   026, 029
 ``pec_lane``     ECO       SIGNOFF PASS                                   026, 028
 ``pec_history``  ECO       SIGNOFF PASS                                   025, 028
-``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    025
+``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    025, 029
                            (section 10)
 ===============  ========  =============================================  ========
 
-The tops that run 028 built again from the same sources fail the clocks
-check on one register pin in both revisions (section 10).
+Two runs give each row: the release's databases (runs 025 and 026) and
+the databases of the build machine that the hand-off of run 029 was made
+from (the partitions of runs 027 and 028, the tops of run 029).
 
 2. Instantiation
 ================
@@ -427,31 +428,32 @@ ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 2
                     reached by no legal stimulus (verification notes section
                     10.6), and the command did not try them for equivalence on
                     this revision. A ``tool:`` row, the same in runs 021 to
-                    028.
+                    029.
 ==================  =================================================================
 
-The top's rebuild of run 028 misses the clock-pin slew bound on one
-register pin, ``u_stream_in/lane_data[137]``: 180.41 ps at TT in the base
-revision and 170.57 ps in the ECO revision, against 60 ps. The pin hangs
-on a leaf whose wire runs past it to a buffer 163 um from the driver,
-which the repair left because that buffer alone was the farthest sink.
-The repair's rule now moves such a buffer with the sinks next to it; no
-top has yet been built and signed off with it.
-
-The top's clock-pin slew, its last miss in run 022, is 59.02 ps at TT in
-the base revision of run 026 and 53.79 ps in the ECO revision of run 025,
-against 60 ps. On run 026's top the worst pin hangs on a repair buffer 71
-um away, with two far sinks, where its tree's own driver stands 11 um
-from it (run records, run 026 section 5).
+The top's clock-pin slew is 46.95 ps at TT in the base revision of run
+029 and 46.28 ps in its ECO revision, against 60 ps. Run 028's tops had
+missed the bound on one register pin, ``u_stream_in/lane_data[137]``
+(180.41 ps and 170.57 ps), which hung on a leaf whose wire ran past it
+to a buffer 163 um from the driver; the repair had left that leaf
+because the buffer alone was its farthest sink. The repair's rule now
+moves such a buffer with the sinks next to it, and run 029's final
+repair pass split that leaf. The release's tops have 59.02 ps (base,
+run 026) and 53.79 ps (ECO, run 025). On run 026's top the worst pin
+hangs on a repair buffer 71 um away, with two far sinks, where its
+tree's own driver stands 11 um from it (run records, run 026 section 5).
 
 Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
-against 2% (runs 025 and 026; since run 022, whose grid doubles the M8 and M9 meshes
-(section 5.1)).
+against 2% (runs 025, 026 and 029, 1.82% on VDD on the ECO top; since
+run 022, whose grid doubles the M8 and M9 meshes (section 5.1)).
 
 Setup, hold, data slew and load at the top pass sign-off (base revision
-in run 026, ECO revision in run 025), and flat timing across the levels
-meets setup and hold at SS and FF in both modes (hold +6.1 ps at FF in
-the base revision of run 026, +5.4 ps in the ECO revision of run 025). The partitions' views carry scalar setup and hold values at their
+in runs 026 and 029, ECO revision in runs 025 and 029), and flat timing
+across the levels meets setup and hold at SS and FF in both modes (hold
++6.1 ps at FF in the base revision of run 026 and +2.6 ps in that of run
+029, +5.4 ps in the ECO revision of run 025 and +3.7 ps in that of
+run 029). Setup at SS on the top is +5.4 ps (base) and +9.4 ps (ECO) in
+run 029, against +70.5 ps and +43.3 ps on the release's tops. The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

@@ -179,4 +179,11 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        without drc and
                        mutants (FAIL:
                        clocks, record)
+029   ``pec_top``      final repair pass      +5.4      0         +6.6      0         0      4,831 cells  029_top_clock_split.rst
+                       with the mended
+                       clock split,
+                       sign-off (PASS)
+029   ``pec_top``      ECO 2, sign-off        +9.4      0         +6.8      0         0      4,844 cells  029_top_clock_split.rst
+                       (OPEN: mutants,
+                       ``tool:`` row)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================

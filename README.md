@@ -33,26 +33,31 @@ steps and rebuilt the top of both revisions
 (runs/025_partition_hold_share.rst). Run 028 went on from run 027's
 build folder on a slower machine and rebuilt the ECO revision
 (runs/028_eco_handoff.rst): its ECO lane and ECO history passed sign-off,
-its two tops did not (one clock pin each, below), and its ECO revision
-was handed off.
+its two tops did not (one clock pin each), and its ECO revision
+was handed off. Run 029 went on in the same build folder with the
+repair's mended clock split (runs/029_top_clock_split.rst): one more
+repair pass on the base top, then the ECO top again on it. Both tops
+then passed the clocks check; the base top got SIGNOFF PASS and the ECO
+top SIGNOFF OPEN on its `tool:` row alone, and both revisions were
+checked and handed off from these databases.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | PASS, setup +64.5 ps, hold +6.5 ps | PASS, setup +63.7 ps, hold +6.8 ps (runs/026; the same in runs/028) | runs/026 (commit fc10894), runs/028 |
 | Sign-off, history | SIGNOFF PASS | PASS, setup +70.4 ps, hold +7.4 ps (runs/026, commit fc10894) | PASS, setup +70.2 ps, hold +7.5 ps (runs/028, commit 268c83b) | runs/026, runs/028 |
-| Sign-off, top | SIGNOFF PASS | PASS, record included once renewed from this top: setup +70.5 ps at SS, hold +6.1 ps at FF, worst clock-pin slew 59.02 ps at TT, ir 1.81%, drc and lvs pass (runs/026, commit fc10894). Run 028's rebuild: FAIL on clocks, 180.41 ps at TT on one pin (runs/028 section 4), and record (setup +5.4 ps); drc and lvs pass | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +43.3 ps at SS, hold +5.4 ps at FF, clock-pin slew 53.79 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass; 196 added, 0 moved (runs/025, commit 1c50168). Run 028's rebuild, without drc and mutants: FAIL on clocks (170.57 ps at TT on the same pin) and record (setup +3.8 ps) | runs/026, runs/025, runs/028 |
-| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved (runs/026); history 167 added, 0 moved (runs/024, runs/028); top 196 added, 61 removed, 0 moved (runs/025) | runs/024, runs/025, runs/026 |
+| Sign-off, top | SIGNOFF PASS | PASS, 30 checks, record (renewed from this top), drc and lvs among them: setup +5.4 ps at SS, hold +6.6 ps at FF, worst clock-pin slew 46.95 ps at TT, ir 1.81% (runs/029, commit 7efbac4). Run 026's top (the release's): PASS, setup +70.5 ps, hold +6.1 ps, 59.02 ps (commit fc10894) | OPEN: every check passes but mutants (`tool:` row, 23 of 30); setup +9.4 ps at SS, hold +6.8 ps at FF, clock-pin slew 46.28 ps, ir 1.82%, record, frozen, equiv, drc and lvs pass (runs/029). Run 025's ECO top (the release's): OPEN on the same row, setup +43.3 ps, hold +5.4 ps, 53.79 ps | runs/029, runs/026, runs/025 |
+| ECO change | 300 cells added, 1% moved per level | \- | lane 224 added, 0 moved (runs/026); history 167 added, 0 moved (runs/024, runs/028); top 196 added, 61 removed, 0 moved (runs/025, runs/029) | runs/024, runs/025, runs/026, runs/029 |
 | Throughput | 34.0 Gpixel/s | 34.006 Gpixel/s | 34.006 Gpixel/s | `check-throughput` and sign-off's bench, runs/026 (base), runs/025 (ECO) |
-| Flat timing | setup and hold met at SS and FF | met: setup +70.5 ps SS, +245.6 ps FF; hold +8.2 ps SS, +6.1 ps FF, both modes (runs/026) | met: setup +21.2 ps SS, +218.7 ps FF; hold +11.3 ps SS, +5.4 ps FF, both modes (runs/025); run 028's ECO levels: setup +3.8 ps SS, +209.4 ps FF; hold +9.8 ps SS, +3.8 ps FF | `check-flat-timing`, runs/026, runs/025, runs/028 |
-| Port-register skew | 5% of the period (47.05 ps) | 21.85 ps at SS, 16.23 ps at TT, 15.42 ps at FF (runs/026) | 19.27 ps at SS, 24.20 ps at TT, 26.52 ps at FF (runs/025) | sign-off's clocks check, runs/026, runs/025 |
+| Flat timing | setup and hold met at SS and FF | met: setup +5.4 ps SS, +210.9 ps FF; hold +13.8 ps SS, +2.6 ps FF, both modes (runs/029); run 026's: setup +70.5 ps SS, hold +6.1 ps FF | met: setup +8.9 ps SS, +209.6 ps FF; hold +14.5 ps SS, +3.7 ps FF, both modes (runs/029); run 025's: setup +21.2 ps SS, hold +5.4 ps FF | `check-flat-timing`, runs/029, runs/026, runs/025 |
+| Port-register skew | 5% of the period (47.05 ps) | 18.36 ps at SS, 13.07 ps at TT, 14.22 ps at FF (runs/029); 21.85, 16.23 and 15.42 ps (runs/026) | 18.49 ps at SS, 12.57 ps at TT, 14.20 ps at FF (runs/029); 19.27, 24.20 and 26.52 ps (runs/025) | sign-off's clocks check, runs/029, runs/026, runs/025 |
 | Lane outline | 1.6:1 at 46% | 132.624 x 82.890 um, 37.0% of the core | 132.624 x 82.890 um, 37.3% | `check-utilization`, runs/026, runs/025 |
 | History outline | square at 52% | 99.900 x 99.900 um, 51.6% | 99.900 x 99.900 um, 51.8% | `check-utilization`, runs/026, runs/025 |
 | Top outline | channels of 12 um at most | 569.808 x 231.660 um, channels 11.958 um | same, channels 11.958 um | `check-channels`, runs/026, runs/025 |
-| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.67% top | 0.30% lane, 0.30% history, 0.76% top | `check-slvt`, runs/026, runs/025 |
+| SLVT share | 35% of cells at most | 0.30% lane, 0.30% history, 0.67% top (runs/026); 0.72% top (runs/029) | 0.30% lane, 0.30% history, 0.76% top (runs/025); 0.72% top (runs/029) | `check-slvt`, runs/026, runs/025, runs/029 |
 | M6 left to the top | a third of each partition's | 95.1% lane, 99.9% history free of partition signals | 95.0% lane, 99.9% history | `check-m6`, runs/026, runs/025 |
 | Heating loop | 16 cycles at most | 13 cycles | 13 cycles | `check-heating-loop`, runs/026, runs/025 |
-| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off); top 1.81% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.56%, summed 1.74% (own checks; runs/026) | lane 0.88%, history 0.70% (sign-off); top 1.82% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.53%, summed 1.74% (own checks; runs/025) | sign-off's ir check and `check-ir-*`, runs/026, runs/025 |
-| Placed cells | about 111,000 | 4 x 24,649 lane, 36,777 history, 25,270 top | 4 x 24,857 lane, 36,944 history, 25,293 top | `check-slvt` counts, runs/026, runs/025 |
+| Static IR drop | 1% per partition, 2% top, 3% summed | lane 0.88%, history 0.69% (sign-off); top 1.81% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.56%, summed 1.74% (own checks; runs/026); run 029's top 1.81%, own cells 0.59%, summed 1.74% | lane 0.88%, history 0.70% (sign-off); top 1.82% (sign-off); top grid at the partitions' pins 0.86%, top's cells 0.53%, summed 1.74% (own checks; runs/025); run 029's top 1.82%, own cells 0.59%, summed 1.74% | sign-off's ir check and `check-ir-*`, runs/026, runs/025, runs/029 |
+| Placed cells | about 111,000 | 4 x 24,649 lane, 36,777 history, 25,270 top (runs/026); run 029's top 25,144 | 4 x 24,857 lane, 36,944 history, 25,293 top (runs/025); run 029's top 25,279 | `check-slvt` counts, runs/026, runs/025, runs/029 |
 
 ## Status
 
@@ -72,40 +77,50 @@ the table above. Signed off, by SIGNOFF PASS of the `signoff` command:
   recorded from this top (`signoff run signoff/pec_top.toml --only slack
   --record`) and the whole sign-off passed on the same databases.
 
+The databases on the build machine now are run 029's, and they are the
+ones handed off: the partitions of runs 027 (base) and 028 (ECO), which
+passed sign-off, and the tops of run 029. Run 029's base top passed
+sign-off (30 checks, the record among them once the top's slack was
+recorded from it, drc and lvs), and its ECO top ended SIGNOFF OPEN on the
+same `tool:` row as run 025's, every other check passing.
+
 Not signed off:
 
-- `pec_top`, ECO revision: SIGNOFF OPEN (run 025). Every check passes,
+- `pec_top`, ECO revision: SIGNOFF OPEN (runs 025 and 029). Every check passes,
   record, frozen, equiv, drc and lvs among them, but mutants: 23 of 30
   caught against 26 over all modules (18 of 20 in control logic, which
   passes). The seven survivors are reached by no legal stimulus
   (doc/verification.rst section 10.6), and the command did not try them
   for equivalence on this revision because the design is too large; the
-  item stands in `signoff/pending` as a `tool:` row after eight runs (runs
-  021 to 028) with the same draw and survivors.
+  item stands in `signoff/pending` as a `tool:` row after nine runs (runs
+  021 to 029) with the same draw and survivors.
 
-The ECO revision's hand-off was made again in run 028 (`make handoff
-REVISION=eco`, 39 files and the manifest) from that run's ECO databases:
-the ECO lane and ECO history, which passed sign-off, and the ECO top,
-which did not. Its `pec_history` SDC of each mode ends with the status
-outputs' budget, and its history views are the files that the ECO top was
-built from (runs/028 section 5). The hand-off of the release's own ECO
-databases (run 025's) is not on the build machine any more.
+Both revisions were handed off in run 029 (`make handoff REVISION=base`
+and `REVISION=eco`, 39 files and a manifest each) from the databases
+above (runs/029 section 5). The ECO hand-off's `pec_history` SDC of each
+mode ends with the status outputs' budget, and its history views are the
+files that the ECO top was built from (runs/028 section 5). The hand-offs
+of the release's own databases (runs 025 and 026) are not on the build
+machine any more.
 
 Every own check of the base revision passed in run 026 (`make signoff`'s
-`checks-base` step), and every own check of the ECO revision in run 025
-(`checks-eco`) and again on run 028's ECO databases (`make checks
-REVISION=eco`).
+`checks-base` step) and again on run 029's databases (`make checks`),
+and every own check of the ECO revision in run 025 (`checks-eco`), on run
+028's ECO databases and again on run 029's (`make checks REVISION=eco`).
 
 Not done, and weaknesses:
 
-- Both tops that run 028 rebuilt fail sign-off's clocks check on one pin,
-  `u_stream_in/lane_data[137]` (180.41 ps at TT on the base top, 170.57
-  ps on the ECO top, against 60 ps), and both fail the record check on
-  setup (below). The repair's clock-net split left
-  that leaf because its farthest sink alone was a buffer (runs/028
-  section 4). Commit 53e0f23 changes the rule; on a copy of run 028's
-  base top the pin then read 28.7 ps on the repair's own extraction, but
-  no top has been rebuilt and signed off with it.
+- Run 029's base top is run 028's top with one more pass of `make
+  top-fix-final` (the target and arguments of `make signoff`'s repair
+  passes) under the clock-split rule of commit 53e0f23. `make signoff`
+  itself would build every level again after that change of the repair
+  script and apply the rule from `top-fix` on, so its top would differ
+  from this one; no such run has been made. Run 028's
+  tops had failed the clocks check on one pin, `u_stream_in/lane_data[137]`
+  (180.41 ps at TT on the base top, 170.57 ps on the ECO top, against 60
+  ps), because the old rule left a leaf whose farthest sink alone was a
+  buffer (runs/028 section 4); on run 029's tops that pin is split off and
+  the worst clock pin is 46.95 ps (base) and 46.28 ps (ECO).
 - One `make signoff` from an empty build folder has not run to its end.
   Run 026 ran it from an empty folder at commit fc10894: the base branch
   ended in 3 hours 58 minutes, but the ECO history's stage stopped three
@@ -123,12 +138,16 @@ Not done, and weaknesses:
   reroute then ended clean in 84 minutes on 8 threads (commit 7e72048
   passes the stage the routing threads that `make signoff` names; before, it ran on 3).
 - The top's setup varies by tens of picoseconds between rebuilds (+16.0,
-  +43.7, +42.4 and +70.5 ps in runs 023 to 026, +5.4 ps in run 028;
-  +3.8 ps on run 028's ECO top against +42.5 ps recorded), so sign-off's record,
-  which allows 2%, fails on a rebuild whichever way its figures move.
-- On the release's base top the worst clock-pin slew is 59.02 ps at TT
-  (bound 60 ps) on `u_stream_in/lane_data[132]`, from the same split rule
-  (runs/026 section 5).
+  +43.7, +42.4 and +70.5 ps in runs 023 to 026, +5.4 ps in runs 028 and
+  029; +3.8 ps on run 028's ECO top and +9.4 ps on run 029's against
+  +42.5 ps recorded), so sign-off's record, which allows 2%, fails on a
+  rebuild whichever way its figures move. Run 029 recorded both tops'
+  slack from its own databases before their sign-off. The base top's
+  worst setup path ends at a clock gate's enable in the output stream,
+  with +5.4 ps; flat hold at FF is +2.6 ps (runs/029 section 4).
+- On the release's base top (run 026) the worst clock-pin slew is 59.02
+  ps at TT (bound 60 ps) on `u_stream_in/lane_data[132]`, from the old
+  split rule (runs/026 section 5).
 - The top's own Liberty view in the hand-off leaves out the top's derates
   as the partitions' views do, and its share is not measured
   (doc/integration.rst section 8.1). The views' setup values lack the
@@ -182,7 +201,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027); run 028 ran its remaining steps by hand (runs/028: `eco-history` 93 minutes, `eco-top` 76, the ECO top's sign-off without drc 33 on 6 jobs, while the base top's drc on 3 jobs had not ended after 2 hours 45 minutes). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027); run 028 ran its remaining steps by hand (runs/028: `eco-history` 93 minutes, `eco-top` 76, the ECO top's sign-off without drc 33 on 6 jobs, while the base top's drc on 3 jobs had not ended after 2 hours 45 minutes). Run 029 ran a further repair pass and both tops' sign-off by hand on the same machine (runs/029: `top-fix-final` 34 minutes on 12 routing threads, `eco-top` 65 on 4, each top's whole sign-off 107 minutes on 8 jobs, the two side by side for 35 of them). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
@@ -196,8 +215,9 @@ and the floorplan check on an illegal macro or an unconnected supply. A
 clean clone of commit 6f90416 took 771 s for all of it (7 passed) on the
 15-core build machine with nothing else running (after run 025); a clean
 clone of commit 9f91164 took 23 minutes (7 passed) on run 027's slower
-machine, beside that run's flow, and one of commit 53e0f23 16 minutes (7
-passed) on the same machine beside run 028's sign-off runs.
+machine, beside that run's flow, one of commit 53e0f23 16 minutes (7
+passed) on the same machine beside run 028's sign-off runs, and one of
+commit 7efbac4 21 minutes (7 passed) beside run 029's sign-off runs.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
