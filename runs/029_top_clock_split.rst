@@ -11,8 +11,9 @@ the repair's clock-net split rule in ``flow/scripts/route_fix.tcl``: a
 lone farthest buffer now takes the sinks next in distance with it, up to
 the first register pin (runs/028 section 4).
 
-The steps were run by hand, with the targets and thread counts of ``make
-signoff`` and in the same environment (only ``PATH``, ``FLOW_HOME``,
+The steps were run one by one outside ``make signoff``, with the targets
+and thread counts that ``make signoff`` gives them and in the same
+environment (only ``PATH``, ``FLOW_HOME``,
 ``PYTHON_EXE`` and the clone's own ``HOME``). Run 028's base top had
 been through ``top-fix`` and one pass of ``top-fix-final``, which changed
 no cell. This run ran one more pass of ``make top-fix-final`` (the target

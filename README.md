@@ -133,7 +133,7 @@ Not done, and weaknesses:
   (within 0.7 ps of run 026), the ECO history's first attempt stopped on
   DRT-1231 and its whole reroute had not ended, and
   the top's flow was in its repair, when the record was written
-  (runs/027). Run 028 ran the remaining steps by hand in that build
+  (runs/027). Run 028 ran the remaining steps one by one in that build
   folder with `make signoff`'s targets and thread counts: the whole
   reroute then ended clean in 84 minutes on 8 threads (commit 7e72048
   passes the stage the routing threads that `make signoff` names; before, it ran on 3).
@@ -201,7 +201,7 @@ Icarus Verilog 13, KLayout and Python 3 with NumPy.
 | `make checks REVISION=eco` | the own checks on the ECO revision (after `make eco-sources`) |
 | `make early` | `signoff --early` on every level |
 | `openroad -exit scripts/ir_map.tcl` | voltage map of the top's grid around one partition (a diagnostic; options in the script's header), pictured by `scripts/ir_map_picture.py` |
-| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027); run 028 ran its remaining steps by hand (runs/028: `eco-history` 93 minutes, `eco-top` 76, the ECO top's sign-off without drc 33 on 6 jobs, while the base top's drc on 3 jobs had not ended after 2 hours 45 minutes). Run 029 ran a further repair pass and both tops' sign-off by hand on the same machine (runs/029: `top-fix-final` 34 minutes on 12 routing threads, `eco-top` 65 on 4, each top's whole sign-off 107 minutes on 8 jobs, the two side by side for 35 of them). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
+| `make signoff` | both revisions to GDS from a clean checkout, every sign-off check at every level of each, the own checks and the hand-off views (`flow/signoff.sh`: a graph of steps that start once what they read has ended, at the thread counts that made the delivered databases; a step that ended on the same inputs is not run again, so a stopped run goes on). The detailed router does not repeat its result exactly, so a rebuild's figures are its own (runs/023, runs/024, runs/026). Run 024 took 4.8 hours to the end of the top's sign-off with the fixed branches of commit 1408e71; run 025 ran the graph of commit 1c50168 to its end in 3.5 hours on run 024's partition flow steps. Run 026 ran it from an empty build folder at commit fc10894: the base revision in 3 hours 58 minutes, while the ECO history's stage stopped on DRT-1231 and left the ECO revision out (runs/026). On the slower machine of run 027 the partitions' stages took about twice as long (`lane-gds` 56 minutes, `history-gds` 82), and the run did not reach the top's sign-off in the time it had (runs/027); run 028 ran its remaining steps one by one outside `make signoff` (runs/028: `eco-history` 93 minutes, `eco-top` 76, the ECO top's sign-off without drc 33 on 6 jobs, while the base top's drc on 3 jobs had not ended after 2 hours 45 minutes). Run 029 ran a further repair pass and both tops' sign-off one by one outside `make signoff` on the same machine (runs/029: `top-fix-final` 34 minutes on 12 routing threads, `eco-top` 65 on 4, each top's whole sign-off 107 minutes on 8 jobs, the two side by side for 35 of them). The partitions' steps are noted with the hash of the inputs that they read, without the top-only files, so a change to the top's flow rebuilds only the top |
 | `signoff run signoff/NAME.toml --release --out build/signoff/NAME_release` | a level's whole sign-off with the release bars, under which nothing may be open; its own folder keeps the own checks' inputs in `build/signoff/NAME` |
 | `bash .ci/run` | the CI test command |
 
