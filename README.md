@@ -216,8 +216,9 @@ clean clone of commit 6f90416 took 771 s for all of it (7 passed) on the
 15-core build machine with nothing else running (after run 025); a clean
 clone of commit 9f91164 took 23 minutes (7 passed) on run 027's slower
 machine, beside that run's flow, one of commit 53e0f23 16 minutes (7
-passed) on the same machine beside run 028's sign-off runs, and one of
-commit 7efbac4 21 minutes (7 passed) beside run 029's sign-off runs.
+passed) on the same machine beside run 028's sign-off runs, one of
+commit 7efbac4 21 minutes (7 passed) beside run 029's sign-off runs, and
+one of commit 0d4d6b9 17 minutes (7 passed) beside its own checks.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
