@@ -100,14 +100,17 @@ signoff:
 signoff-base:
 	$(MAKE) -k signoff-lane signoff-history signoff-top checks handoff REVISION=base
 
-# The top's ECO stage reads the ECO history's views. The ECO partitions are
-# built at the thread counts that made the delivered ones (run 021).
+# The top's ECO stage reads the ECO history's views, and its hold repair
+# sign-off's parasitics of the ECO top. The ECO partitions are built at the
+# thread counts that made the delivered ones (run 021).
 SIGNOFF_ECO_CORES = FLOW_CORES=3 ROUTE_CORES=3
 signoff-eco:
 	$(MAKE) eco-lane $(SIGNOFF_ECO_CORES)
 	$(MAKE) eco-history $(SIGNOFF_ECO_CORES)
 	$(MAKE) eco-history-views
 	$(MAKE) eco-top TOP_CORES=4
+	$(MAKE) parasitics-pec_top_eco SIGNOFF_JOBS=4
+	$(MAKE) eco-top-fix TOP_CORES=4 TOP_ROUTE_CORES=8
 	$(MAKE) -k signoff-lane-eco signoff-history-eco signoff-top-eco checks handoff REVISION=eco
 
 # The own checks run whole, and the target fails if any of them failed

@@ -41,6 +41,7 @@ MAKE=${MAKE:-make}
 STEPS=build/signoff-steps
 FAILED=$STEPS/failed.txt
 TOP_RESULTS=${TOP_RESULTS:-build/flow/pec_top/results/asap7/pec_top/base}
+ECO_TOP_RESULTS=${ECO_TOP_RESULTS:-build/flow/pec_top/results/asap7/pec_top/eco}
 
 mkdir -p "$STEPS"
 : > "$FAILED"
@@ -146,6 +147,21 @@ top_final() {
   done
 }
 
+# The ECO top's hold repair on sign-off's parasitics of it, since the ECO
+# stage routes every signal net again: a second pass only where the first
+# added cells, on the parasitics of what it built
+eco_top_fix() {
+  local pass
+  for pass in 1 2; do
+    if [ $pass -gt 1 ] && [ "$(cat $ECO_TOP_RESULTS/route_fix_changed.txt 2> /dev/null)" = 0 ]; then
+      echo "signoff.sh: ECO top repair pass $((pass - 1)) added no cell, no further pass"
+      break
+    fi
+    parasitics eco-top-parasitics-$pass pec_top_eco 4
+    flow eco-top-fix-$pass eco-top-fix TOP_CORES=4 TOP_ROUTE_CORES=8
+  done
+}
+
 lane_gds()        { partition_flow lane-gds lane-gds; }
 history_gds()     { partition_flow history-gds history-gds; }
 lane_fix()        { parasitics lane-parasitics pec_lane 4 $partition_inputs; partition_flow lane-fix lane-fix; }
@@ -195,8 +211,9 @@ step top_final           flow   10 "top_gds"
 step eco_lane            flow   3  "lane_fix"
 step eco_views           flow   3  "eco_history"
 step eco_top             flow   4  "top_final eco_lane eco_views"
+step eco_top_fix         flow   8  "eco_top"
 step signoff_top         judge  8  "top_final"
-step signoff_top_eco     judge  8  "eco_top"
+step signoff_top_eco     judge  8  "eco_top_fix"
 step signoff_lane        judge  3  "lane_fix"
 step signoff_history     judge  3  "history_fix"
 step signoff_lane_eco    judge  3  "eco_lane"

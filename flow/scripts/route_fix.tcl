@@ -563,17 +563,23 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   # global routes ends the repair, and the routing of the round before
   # stands: in run 021 the second round of the final stage stopped with
   # RSZ-0074 on a net that the first round had routed again
+  #
+  # With FIX_HOLD_ONLY, the round only adds hold cells: no slew or setup
+  # repair, which would resize or move cells of an ECO's base revision
+  set hold_only [expr { [info exists ::env(FIX_HOLD_ONLY)] && $::env(FIX_HOLD_ONLY) }]
   set repair_failed [catch {
     set_dont_use $delay_cells
-    if { [info exists ::env(FIX_SLEW_MARGIN)] } {
-      repair_design -verbose -slew_margin $::env(FIX_SLEW_MARGIN)
-    } else {
-      repair_design -verbose
+    if { !$hold_only } {
+      if { [info exists ::env(FIX_SLEW_MARGIN)] } {
+        repair_design -verbose -slew_margin $::env(FIX_SLEW_MARGIN)
+      } else {
+        repair_design -verbose
+      }
     }
-    if { [info exists ::env(FIX_PIN_SLEW)] } {
+    if { !$hold_only && [info exists ::env(FIX_PIN_SLEW)] } {
       mend_pin_slew $::env(FIX_PIN_SLEW) $round
     }
-    if { [info exists ::env(FIX_LOAD_SLEW)] && $::env(FIX_LOAD_SLEW) } {
+    if { !$hold_only && [info exists ::env(FIX_LOAD_SLEW)] && $::env(FIX_LOAD_SLEW) } {
       mend_load_slew $round
     }
     unset_dont_use $delay_cells
@@ -582,7 +588,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       mend_hold $::env(FIX_HOLD_MARGIN) $::env(FIX_HOLD_MEND_SETUP) $round
     }
     set_dont_use $delay_cells
-    repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
+    if { !$hold_only } {
+      repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -verbose
+    }
   } message]
   if { $repair_failed } {
     if { $round == 1 } {
