@@ -8,7 +8,22 @@ set ::fix_scripts [file dirname [file normalize [info script]]]
 # The routed database, and the parasitics that sign-off extracted from it,
 # one file a corner. The result replaces the filled database, and the
 # flow's final report then writes 6_final again.
-load_design 6_final.odb 6_final.sdc
+#
+# With FIX_PORT_REFERENCE, the constraints are the final SDC with the port
+# budgets' reference registers chosen again on sign-off's parasitics
+# (port_reference.tcl, in a session of its own), so that the repair times
+# the ports from the mean clock arrival that sign-off times them from. The
+# result keeps that SDC.
+set sdc_name 6_final.sdc
+if { [info exists ::env(FIX_PORT_REFERENCE)] && $::env(FIX_PORT_REFERENCE) } {
+  set sdc_name fix_ports.sdc
+  set ::env(FIX_PORT_SDC) $::env(RESULTS_DIR)/$sdc_name
+  file delete -force $::env(FIX_PORT_SDC)
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    -log $::env(LOG_DIR)/port_reference.log \
+    [file join [file dirname [file normalize [info script]]] port_reference.tcl] >@ stdout 2>@ stderr
+}
+load_design 6_final.odb $sdc_name
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -748,7 +763,7 @@ foreach inst $held {
 check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/$sdc_name $::env(RESULTS_DIR)/6_1_fill.sdc
 set stream [open $changed_file w]
 puts $stream $changed_total
 close $stream
