@@ -30,9 +30,10 @@
 # noted, the steps that read its reports still run, and make signoff fails
 # at the end with the list.
 #
-# The thread counts are those that made the delivered databases (runs 021
-# to 024), but for the ECO history's stage, which routes on 8 threads. Detailed routing does not repeat its result exactly at the same
-# count (runs/023), so a rebuild's figures are its own.
+# The thread counts are fixed: those of runs 021 to 024, but for the ECO
+# history's stage, which routes on 8 threads, and the ECO top's repair.
+# A rebuild's figures are its own all the same: they differ between
+# rebuilds at the same count (runs/023) and between machines (runs/030).
 
 set -u
 cd "$(dirname "$0")/.."
