@@ -24,18 +24,20 @@ signed off only by a SIGNOFF PASS of the ``signoff`` command.
 ===============  ========  =============================================  ========
 Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
-``pec_lane``     base      SIGNOFF PASS                                   026, 027
-``pec_history``  base      SIGNOFF PASS                                   026, 027
-``pec_top``      base      SIGNOFF PASS                                   026, 029
-``pec_lane``     ECO       SIGNOFF PASS                                   026, 028
-``pec_history``  ECO       SIGNOFF PASS                                   025, 028
-``pec_top``      ECO       SIGNOFF OPEN: mutants only, a ``tool:`` row    025, 029
+``pec_lane``     base      SIGNOFF PASS                                   030
+``pec_history``  base      SIGNOFF PASS                                   030
+``pec_top``      base      SIGNOFF OPEN: setup and hold misses at the     030
+                           pixel ports (section 10)
+``pec_lane``     ECO       SIGNOFF PASS                                   030
+``pec_history``  ECO       SIGNOFF PASS                                   030
+``pec_top``      ECO       SIGNOFF OPEN: setup misses at the pixel        030
+                           outputs, and mutants, a ``tool:`` row
                            (section 10)
 ===============  ========  =============================================  ========
 
-Two runs give each row: the release's databases (runs 025 and 026) and
-the databases of the build machine that the hand-off of run 029 was made
-from (the partitions of runs 027 and 028, the tops of run 029).
+The run is the one whose databases the hand-off was made from (run
+records, run 030). The release's databases (runs 025 and 026) passed at
+every level but the ECO top, which was open on the ``tool:`` row alone.
 
 2. Instantiation
 ================
@@ -347,7 +349,7 @@ Routing over the block              blocked on M1 to M9 by the top's view, and b
 
 The top's view is written with the partitions' views of the same revision
 and corner in place of their netlists. Flat timing across the levels
-met setup and hold in run 025 (section 10).
+misses setup and hold at the pixel ports in run 030 (section 10).
 
 The three SPEF files of a level are sign-off's extraction. The kit's
 extraction rules have one corner, so the three files are identical, and
@@ -415,45 +417,49 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 10. Open misses
 ===============
 
-The base revision is signed off at every level. The ECO revision's top is
-not: its one open item of the sign-off pending list is given in the table
-below, from run 025 (flow commit ``1c50168``); run 026 ran the check
-alone again with the same result.
+Neither revision's top is signed off. Their open items of the sign-off
+pending list are given in the table below, from run 030.
 
-==================  =================================================================
-Item                Figure
-==================  =================================================================
-ECO mutants         23 of 30 mutants caught over all modules against 26, 18 of 20
-                    in control logic (which passes); the seven survivors are
-                    reached by no legal stimulus (verification notes section
-                    10.6), and the command did not try them for equivalence on
-                    this revision. A ``tool:`` row, the same in runs 021 to
-                    029.
-==================  =================================================================
+==========================  ==========================================================
+Item                        Figure
+==========================  ==========================================================
+Base top, output setup      -26.5 ps at SS on 14 of the 206 output endpoints,
+                            ``u_stream_out/port_slot`` to ``pix_out_data[59]`` the worst
+Base top, input hold        -4.4 ps at FF on 34 endpoints, ``pix_in_data[9]`` to
+                            ``u_stream_in/entry_data[9]`` the worst, in both modes
+ECO top, output setup       -25.6 ps at SS on the same 14 outputs
+ECO mutants                 23 of 30 mutants caught over all modules against 26, 18 of
+                            20 in control logic (which passes); the seven survivors are
+                            reached by no legal stimulus (verification notes section
+                            10.6), and the command did not try them for equivalence on
+                            this revision. A ``tool:`` row, the same in runs 021 to
+                            030.
+==========================  ==========================================================
 
-The top's clock-pin slew is 46.95 ps at TT in the base revision of run
-029 and 46.28 ps in its ECO revision, against 60 ps. Run 028's tops had
-missed the bound on one register pin, ``u_stream_in/lane_data[137]``
-(180.41 ps and 170.57 ps), which hung on a leaf whose wire ran past it
-to a buffer 163 um from the driver; the repair had left that leaf
-because the buffer alone was its farthest sink. The repair's rule now
-moves such a buffer with the sinks next to it, and run 029's final
-repair pass split that leaf. The release's tops have 59.02 ps (base,
-run 026) and 53.79 ps (ECO, run 025). On run 026's top the worst pin
-hangs on a repair buffer 71 um away, with two far sinks, where its
-tree's own driver stands 11 um from it (run records, run 026 section 5).
+The port misses have one cause. The SDC of each mode times the ports from
+the register nearest the mean clock arrival (section 4). The top's flow
+chose that register after its clock tree and kept it through routing and
+repair, and on the routed top of run 030 it arrives 38.3 ps after the
+mean at SS and 34.4 ps at FF, so the flow read these paths as met. The
+ECO revision's hold repair chooses the register again on the routed
+parasitics and met the inputs' hold; it adds delay cells only, so the
+outputs' setup of the base cells stays. A chip that reads the delivered
+SDC with ``at_mean_arrival`` times the ports as sign-off does, and sees
+these misses: the pixel outputs come up to 26.5 ps later than their
+budget at SS, and the pixel inputs of the base revision need 4.4 ps more
+hold at FF than the budget's 0 ps.
 
-Sign-off's static drop at the top is 1.81% on VDD and 1.45% on VSS
-against 2% (runs 025, 026 and 029, 1.82% on VDD on the ECO top; since
-run 022, whose grid doubles the M8 and M9 meshes (section 5.1)).
+Flat timing across the levels agrees: in the base revision setup -24.1 ps
+at SS (14 endpoints) and hold -3.3 ps at FF (22 endpoints, both modes);
+in the ECO revision setup -23.9 ps at SS on the same 14 outputs, and hold
++1.3 ps at FF.
 
-Setup, hold, data slew and load at the top pass sign-off (base revision
-in runs 026 and 029, ECO revision in runs 025 and 029), and flat timing
-across the levels meets setup and hold at SS and FF in both modes (hold
-+6.1 ps at FF in the base revision of run 026 and +2.6 ps in that of run
-029, +5.4 ps in the ECO revision of run 025 and +3.7 ps in that of
-run 029). Setup at SS on the top is +5.4 ps (base) and +9.4 ps (ECO) in
-run 029, against +70.5 ps and +43.3 ps on the release's tops. The partitions' views carry scalar setup and hold values at their
+The top's clock-pin slew is 44.80 ps at TT in the base revision and
+45.59 ps in the ECO revision, against 60 ps. Sign-off's static drop at
+the top is 1.81% on VDD in the base revision and 1.82% on VDD in the ECO
+revision, against 2% (section 5.1).
+
+The partitions' views carry scalar setup and hold values at their
 pins (section 8.1), so chip timing with the delivered views does not
 show paths inside a partition; flat timing is the project's check of
 them.

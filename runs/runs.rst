@@ -186,4 +186,17 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
 029   ``pec_top``      ECO 2, sign-off        +9.4      0         +6.8      0         0      4,844 cells  029_top_clock_split.rst
                        (OPEN: mutants,
                        ``tool:`` row)
+030   ``pec_lane``     make signoff, base     +64.3     0         +5.7      0         0      3,213 cells  030_make_signoff_port_reference.rst
+                       and ECO sign-off
+                       (PASS)
+030   ``pec_history``  make signoff, base     +70.9     0         +6.8      0         0      4,460 cells  030_make_signoff_port_reference.rst
+                       and ECO sign-off
+                       (PASS)
+030   ``pec_top``      make signoff,          -26.5     -319      -4.4      0         0      4,844 cells  030_make_signoff_port_reference.rst
+                       sign-off (OPEN:
+                       ports)
+030   ``pec_top``      ECO 2, hold repair,    -25.6     -298      +5.8      0         0      4,865 cells  030_make_signoff_port_reference.rst
+                       sign-off (OPEN:
+                       ports, ``tool:``
+                       row)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
