@@ -432,8 +432,8 @@ ECO mutants                 23 of 30 mutants caught over all modules against 26,
                             20 in control logic (which passes); the seven survivors are
                             reached by no legal stimulus (verification notes section
                             10.6), and the command did not try them for equivalence on
-                            this revision. A ``tool:`` row, the same in runs 021 to
-                            030.
+                            this revision. A ``tool:`` row since run 021, with 23
+                            of 30 again in run 030.
 ==========================  ==========================================================
 
 The port misses have one cause. The SDC of each mode times the ports from

@@ -166,9 +166,9 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit ffd94d2, whose files but the documents and run
-records are those of the current commit, took 18 minutes for all of it
-(7 passed) on run 030's machine, beside two sign-off runs of the tops.
+clean clone of commit 75b1d7c took 13 minutes for all of it (7 passed)
+on run 030's machine with nothing else running; the later commits change
+documents only.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
