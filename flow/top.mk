@@ -178,7 +178,18 @@ top-final:
 # one's wires move. Slew is repaired with 5% in hand, and partition inputs
 # over 45 ps get a buffer at the pin (runs/021: three pins 0.1 to 5.3 ps
 # over their limits stood through three rounds).
+#
+# The ports are timed from the register nearest the mean clock arrival on
+# the parasitics that the repair reads (port_reference.tcl), as sign-off
+# times them: the register that the flow chose after the clock tree can lie
+# tens of picoseconds off that mean once the tree is repaired and routed
+# (38.3 ps at SS on run 030's routed top). Setup is repaired to 30 ps, the
+# setup that the hold repair keeps, so that the ports end at or above it
+# and not wherever a repair to a small margin stops. With the internal
+# paths at about +40 ps at SS (run 030), the top's worst setup then stays
+# in a narrow band from one rebuild to the next, which the record needs.
 TOP_FIX_ARGS = \
+	  FIX_PORT_REFERENCE=1 \
 	  FIX_SPEF_WC=SS.spef \
 	  FIX_SPEF_BC=FF.spef \
 	  FIX_SPEF_NAMES=1 \
@@ -189,7 +200,7 @@ TOP_FIX_ARGS = \
 	  FIX_ROUTE_LAYERS=$(TOP_ROOT)/flow/pec_top/route_layers.tcl \
 	  FIX_ROUND_TCL=$(TOP_ROOT)/flow/pec_top/fix_round.tcl \
 	  FIX_HOLD_MARGIN=6 \
-	  FIX_SETUP_MARGIN=5 \
+	  FIX_SETUP_MARGIN=30 \
 	  FIX_SLEW_MARGIN=5 \
 	  FIX_PIN_SLEW=45 \
 	  FIX_LOAD_SLEW=1 \
