@@ -82,11 +82,11 @@ pec_top,core_area_um2,128558
 pec_top,die_area_um2,132002
 pec_top,excepted_endpoints,1732
 pec_top,exceptions,18
-pec_top,hold_slack_ns,-0.004367
+pec_top,hold_slack_ns,0.006169
 pec_top,max_delays_ns,3.441
 pec_top,period_ns,0.941
 pec_top,power_mw,273.942
-pec_top,setup_slack_ns,-0.026506
+pec_top,setup_slack_ns,0.036018
 pec_top,synth_cells,19306
 pec_top,timed_endpoints,34562
 pec_top,wire_length_um,339445
