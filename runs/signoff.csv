@@ -101,11 +101,11 @@ pec_top_eco,core_area_um2,128558
 pec_top_eco,die_area_um2,132002
 pec_top_eco,excepted_endpoints,1780
 pec_top_eco,exceptions,18
-pec_top_eco,hold_slack_ns,0.005816
+pec_top_eco,hold_slack_ns,0.006059
 pec_top_eco,max_delays_ns,3.441
 pec_top_eco,period_ns,0.941
 pec_top_eco,power_mw,274.311
-pec_top_eco,setup_slack_ns,-0.025589
+pec_top_eco,setup_slack_ns,0.036835
 pec_top_eco,synth_cells,19426
 pec_top_eco,timed_endpoints,34618
 pec_top_eco,wire_length_um,345103
