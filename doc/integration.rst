@@ -26,18 +26,18 @@ Level            Revision  Sign-off                                       Run
 ===============  ========  =============================================  ========
 ``pec_lane``     base      SIGNOFF PASS                                   030
 ``pec_history``  base      SIGNOFF PASS                                   030
-``pec_top``      base      SIGNOFF OPEN: setup and hold misses at the     030
-                           pixel ports (section 10)
+``pec_top``      base      SIGNOFF PASS                                   031
 ``pec_lane``     ECO       SIGNOFF PASS                                   030
 ``pec_history``  ECO       SIGNOFF PASS                                   030
-``pec_top``      ECO       SIGNOFF OPEN: setup misses at the pixel        030
-                           outputs, and mutants, a ``tool:`` row
+``pec_top``      ECO       SIGNOFF OPEN: mutants, a ``tool:`` row         031
                            (section 10)
 ===============  ========  =============================================  ========
 
 The run is the one whose databases the hand-off was made from (run
-records, run 030). The release's databases (runs 025 and 026) passed at
-every level but the ECO top, which was open on the ``tool:`` row alone.
+records, runs 030 and 031: run 031 rebuilt both tops from their repair
+on, on run 030's partitions). The release's databases (runs 025 and 026)
+passed at every level but the ECO top, which was open on the ``tool:``
+row alone.
 
 2. Instantiation
 ================
@@ -349,7 +349,7 @@ Routing over the block              blocked on M1 to M9 by the top's view, and b
 
 The top's view is written with the partitions' views of the same revision
 and corner in place of their netlists. Flat timing across the levels
-misses setup and hold at the pixel ports in run 030 (section 10).
+meets setup and hold in both revisions in run 031 (section 10).
 
 The three SPEF files of a level are sign-off's extraction. The kit's
 extraction rules have one corner, so the three files are identical, and
@@ -417,45 +417,33 @@ levels, and ``HANDOFF_THREADS`` sets the threads of each OpenROAD session
 10. Open misses
 ===============
 
-Neither revision's top is signed off. Their open items of the sign-off
-pending list are given in the table below, from run 030.
+The base revision is signed off (run 031). The ECO revision's top is open
+on one item of the sign-off pending list, given in the table below.
 
 ==========================  ==========================================================
 Item                        Figure
 ==========================  ==========================================================
-Base top, output setup      -26.5 ps at SS on 14 of the 206 output endpoints,
-                            ``u_stream_out/port_slot`` to ``pix_out_data[59]`` the worst
-Base top, input hold        -4.4 ps at FF on 34 endpoints, ``pix_in_data[9]`` to
-                            ``u_stream_in/entry_data[9]`` the worst, in both modes
-ECO top, output setup       -25.6 ps at SS on the same 14 outputs
 ECO mutants                 23 of 30 mutants caught over all modules against 26, 18 of
                             20 in control logic (which passes); the seven survivors are
                             reached by no legal stimulus (verification notes section
                             10.6), and the command did not try them for equivalence on
                             this revision. A ``tool:`` row since run 021, with 23
-                            of 30 again in run 030.
+                            of 30 again in run 031.
 ==========================  ==========================================================
 
-The port misses have one cause. The SDC of each mode times the ports from
-the register nearest the mean clock arrival (section 4). The top's flow
-chose that register after its clock tree and kept it through routing and
-repair, and on the routed top of run 030 it arrives 38.3 ps after the
-mean at SS and 34.4 ps at FF, so the flow read these paths as met. The
-ECO revision's hold repair chooses the register again on the routed
-parasitics and met the inputs' hold; it adds delay cells only, so the
-outputs' setup of the base cells stays. A chip that reads the delivered
-SDC with ``at_mean_arrival`` times the ports as sign-off does, and sees
-these misses: the pixel outputs come up to 26.5 ps later than their
-budget at SS, and the pixel inputs of the base revision need 4.4 ps more
-hold at FF than the budget's 0 ps.
+The SDC of each mode times the ports from the register nearest the mean
+clock arrival (section 4). The top's repair chooses that register on the
+routed parasitics, as sign-off does, and repairs setup to 30 ps. In run
+031 the worst setup at SS is +36.0 ps in the base revision and +36.8 ps
+in the ECO revision, at the pixel outputs behind
+``u_stream_out/port_slot``; hold at FF is +6.2 ps and +6.1 ps.
 
-Flat timing across the levels agrees: in the base revision setup -24.1 ps
-at SS (14 endpoints) and hold -3.3 ps at FF (22 endpoints, both modes);
-in the ECO revision setup -23.9 ps at SS on the same 14 outputs, and hold
-+1.3 ps at FF.
+Flat timing across the levels agrees: in the base revision setup +37.0 ps
+at SS and hold +1.5 ps at FF (a lane's output into the top, both modes);
+in the ECO revision setup +38.9 ps at SS and hold +1.5 ps at FF.
 
-The top's clock-pin slew is 44.80 ps at TT in the base revision and
-45.59 ps in the ECO revision, against 60 ps. Sign-off's static drop at
+The top's clock-pin slew is 55.18 ps at TT in the base revision and
+55.41 ps in the ECO revision, against 60 ps. Sign-off's static drop at
 the top is 1.81% on VDD in the base revision and 1.82% on VDD in the ECO
 revision, against 2% (section 5.1).
 

@@ -199,4 +199,13 @@ Run   Level            Stage reached          WNS (ps)  TNS (ps)  Hold      Over
                        sign-off (OPEN:
                        ports, ``tool:``
                        row)
+031   ``pec_top``      repair on the routed   +35.8     0         +6.3      0         0      \-           031_top_port_reference.rst
+                       top, ports at the
+                       mean arrival
+031   ``pec_top``      sign-off (PASS),       +36.0     0         +6.2      0         0      4,853 cells  031_top_port_reference.rst
+                       second, after the
+                       record
+031   ``pec_top``      ECO 2, hold repair,    +36.8     0         +6.1      0         0      4,866 cells  031_top_port_reference.rst
+                       sign-off (OPEN:
+                       ``tool:`` row)
 ====  ===============  =====================  ========  ========  ========  ========  =====  ===========  ======================
