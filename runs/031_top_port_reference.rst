@@ -45,9 +45,9 @@ top parasitics, pass 1          16:17   3
 top final repair, pass 1        16:21   24       2 cells; the router met DRT-1231 and routed
                                                  every signal net again
 top parasitics, pass 2          16:45   4
-top final repair, pass 2        16:49   33       4 cells; DRT-1231 again, every signal net
+top final repair, pass 2        16:49   34       4 cells; DRT-1231 again, every signal net
                                                  routed again
-top parasitics, pass 3          17:22   4
+top parasitics, pass 3          17:23   4
 top final repair, pass 3        17:26   4        no cell changed: the final database stands
 ``signoff-top``                 17:30   75       SIGNOFF FAIL: slack and record, on the pending
                                                  rows and the record of run 030 (section 4)

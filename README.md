@@ -176,9 +176,10 @@ flows through placement, the floorplan check of each, the top's synthesis on
 the placed partitions' views, and `signoff --early` on every level. The early
 run fails on an unconstrained endpoint or a constraint that matches nothing,
 and the floorplan check on an illegal macro or an unconnected supply. A
-clean clone of commit 0487947 took 13 minutes for all of it (766 s, 7
-passed), on run 031's machine beside the ECO top's sign-off; the later
-commit changes documents, run records and pictures only.
+clean clone of commit de9e12d took 13 minutes for all of it (755 s, 7
+passed) on run 031's machine with nothing else running (0487947: 766 s
+beside the ECO top's sign-off); the later commit changes documents
+only.
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
 `doc/floorplan.rst`, `doc/floorplan_top.rst`, `doc/constraints.rst`,
